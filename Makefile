@@ -1,0 +1,12 @@
+# Arjuno-SPE: RTL checks, model, synthesis, layout, views and sign-off
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 8
+
+.PHONY: all
+all: place
+
+include make/rtl.mk
+include make/model.mk
+include make/flow.mk
+include make/signoff.mk
