@@ -1,0 +1,173 @@
+========================
+Arjuno-SPE design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Findings
+R1 to R15 come from that review of the first plan. The changes that followed
+touched the architecture (the handover point, the output format, the AXI reset
+and the sizing rule), and the revised plan was reviewed the same way. C1 to
+C5 are the findings of that second review. All findings below are fixed in
+Arjuno-SPE design plan. The bench runs are named by their ``+test`` argument.
+None of them has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A finished matrix bank waits for the next frame while the next pass
+       starts at once and overwrites it. The bank is never shown or is shown
+       with tiles of two passes, and the blend uses a matrix two passes old.
+     - A pass starts only when no matrix bank is COMPLETE, and the waiting bank
+       becomes active at the next handover.
+     - bench run test=modes (short and long blanking, bank state assertion)
+   * - R2
+     - high
+     - The bank switches at the frame start after the interpolator has
+       prepared line 0 from the old bank, and the first pixels of a frame use
+       old matrices.
+     - The bank switch and the configuration copy happen in the start sequence
+       before line 0 is prepared (see C1 for where it now runs).
+     - bench run test=modes (line 0 after each switch)
+   * - R3
+     - high
+     - An unexpected sof or a sof in mid-line is accepted before the input sees
+       it, so it gets coefficients for the wrong line. Extra lines go into a
+       bank already given to the solver, and rows past 9 wrap onto tiles 0 to 3.
+     - One beat of look-ahead on the input, ready held low for the start
+       sequence, statistics handed over only after the next sof confirms the
+       frame, nothing accumulated outside the grid.
+     - bench run test=geometry, bench run test=stalls
+   * - R4
+     - high
+     - Because ``rst_n`` stops ``clk_axi``, the register file is not reset when the
+       core leaves reset and copies it (X in four-state simulation, random in
+       gate simulation).
+     - Ordered release (divider, AXI domain after at least two ``clk_axi``
+       edges, then the core), with minimum lengths and first accepting cycles
+       stated.
+     - bench run test=resets, bench run test=reset_phases, four-state Icarus
+       run
+   * - R5
+     - high
+     - ``axi_rst_n`` during a set-memory write lets the old completion arrive
+       after the reset and answer the first new read.
+     - The core side of the window is reset with the AXI domain. A write that
+       reached the memory completes and its response is dropped.
+     - bench run test=reset_phases
+   * - R6
+     - high
+     - Settings copied at a frame start change under a pass that spans frames,
+       so one pass uses two sets or reads a set being rewritten, and a step
+       written before the set switch diverges.
+     - A pass latches its whole configuration at its start. ``STEP`` and
+       ``BETA`` are per set, and writes to a set in use get SLVERR.
+     - bench run test=settings
+   * - R7
+     - high
+     - Sixteen plain projected-gradient iterations on a basis with condition
+       number near 1,000 split a pure single-illuminant tile over three
+       weights.
+     - Accelerated projected gradient on the Gram form, K from 1 to 1,023,
+       ``STEP`` and ``BETA`` per set, default K from the model's fit error
+       against exact NNLS.
+     - model fit-error check on the bench basis sets, bench run test=workload
+   * - R8
+     - high
+     - The first blend after reset reads a bank never written, and a dark tile
+       keeps that content forever.
+     - Unblended write until a bank has been active since reset or since
+       ``ENABLE`` rose, and a dark tile without a previous matrix takes the
+       fixed-mode matrix.
+     - bench run test=modes, bench run test=resets
+   * - R9
+     - high
+     - Nothing tells the AXI master which ``clk`` edge ``clk_axi`` rises on,
+       and a master on the wrong phase misses setup by about 120 ps.
+     - Registered ``axi_phase`` output, low while the divider is held, and
+       its use described in the integration notes.
+     - bench run test=axi, SDC constraint on ``axi_phase``
+   * - R10
+     - medium
+     - The kit's ``fakeram_256x128`` model ORs a write into the old word and
+       drives X when not enabled, and ``fakeram7_64x256`` has no model.
+     - Project models of both macros used by every simulation, read data used
+       only in the cycle after the read.
+     - all bench runs, bench run test=axi (window word overwritten and read
+       back)
+   * - R11
+     - medium
+     - With the blend rounded to nearest and ``ALPHA`` = 16, a difference under
+       8 LSB does not move the stored matrix at all.
+     - Increment rounded away from zero.
+     - model check, bench run test=settings (step change converges exactly)
+   * - R12
+     - high
+     - The interpolator is 10,000 to 15,000 cells, not 7,000, which puts the
+       block at 56,000 to 60,000.
+     - The first synthesis counts every unit and corrects the size table.
+       ``NUM_MAC`` is no longer used to reach a size (see C5).
+     - first synthesis run, cell table by unit
+   * - R13
+     - medium
+     - A balanced tree misses the SRAM hold of 50 ps by 22 to 27 ps at FF and
+       needs thousands of hold buffers at the channel mouths.
+     - Macro clock pins about 50 ps early, soft blockage in the channels,
+       remaining hold buffers budgeted.
+     - clock tree run (offset and buffer count), hold at FF in sign-off
+   * - R14
+     - medium
+     - The SRAM Liberty charges 1.35 pJ per clock edge, and a grid sized on the
+       fixed macro power alone reads 4 to 5.7% drop.
+     - A clock gate on each macro enabled by its chip enable, and the grid
+       sized on our own estimate including the Liberty energy.
+     - power estimate in the plan, sign-off power and IR on the workload
+       activity
+   * - R15
+     - medium
+     - About 25 gate levels per stage fill the SS cycle and leave nothing for
+       wire, and the reduction across the matrix pairs misses by about 40 ps.
+     - 20 levels for stages that cross more than 50 um, 16 from an SRAM
+       output, a spare latency cycle for the reduction.
+     - placed timing run at SS
+   * - C1
+     - high
+     - Software shrinks the geometry for a smaller frame. The frames never
+       reach the old frame end, where the handover was, and the change never
+       takes effect.
+     - The handover runs at every sof, and the configuration is copied there
+       when ``COMMIT`` is pending.
+     - bench run test=geometry
+   * - C2
+     - high
+     - The output range was undefined, and signed saturation to 16 bits clips
+       all results above half scale.
+     - Unsigned U12.4 output, ``(acc + 128) >>> 8`` clamped to 0 to 65,535.
+     - bench run test=workload
+   * - C3
+     - high
+     - ``axi_rst_n`` asserted asynchronously into logic that the core reads can
+       leave those flops metastable or half reset.
+     - ``axi_rst_n`` is synchronized in the ``clk`` domain on assertion and
+       release, the handshake outputs are gated low directly, and the copy is
+       blocked while it is active.
+     - bench run test=reset_phases
+   * - C4
+     - medium
+     - A frame start between two register writes applies half of a change.
+     - ``COMMIT`` bit, configuration writes refused with SLVERR while it is
+       pending, ``axi_rst_n`` clears it.
+     - bench run test=settings
+   * - C5
+     - high
+     - The sizing rule could pick ``NUM_MAC`` 12, which gives 275 Mpixel/s
+       against the 366 Mpixel/s target.
+     - Only 16 and 24 are legal, checked at elaboration.
+     - elaboration check, bench run test=workload (``FIGURE mpixel_per_s``)
