@@ -2,6 +2,8 @@
 SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 .PHONY: all
 all: place
