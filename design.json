@@ -28,11 +28,23 @@
   ],
   "bench": {
     "top": "arjuno_spe_tb",
-    "files": ["tb/arjuno_spe_tb.sv"],
+    "files": ["tb/spe_reference_pkg.sv", "tb/arjuno_spe_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": null,
-    "plusargs": ["+test=workload"]
+    "seconds": 34,
+    "plusargs": [
+      "+test=workload +case=adaptive_k8",
+      "+test=vectors +case=fixed_b +seed=2 +gaps=10 +stalls=5",
+      "+test=vectors +case=dark +seed=3 +gaps=10 +stalls=5",
+      "+test=vectors +case=blend +seed=4",
+      "+test=vectors +case=set_switch +seed=5 +gaps=5 +stalls=10",
+      "+test=vectors +case=fixed_a +seed=6 +gaps=30 +stalls=30",
+      "+test=axi +seed=7",
+      "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=frames +case=adaptive_k4 +seed=9",
+      "+test=settings +case=adaptive_k4 +seed=10",
+      "+test=fixed +seed=11"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/spe_model.py",
