@@ -135,7 +135,8 @@ None of them has been run yet.
      - About 25 gate levels per stage fill the SS cycle and leave nothing for
        wire, and the reduction across the matrix pairs misses by about 40 ps.
      - 20 levels for stages that cross more than 50 um, 16 from an SRAM
-       output, a spare latency cycle for the reduction.
+       output, a spare latency cycle for the horizontal blend and one for the
+       reduction.
      - placed timing run at SS
    * - C1
      - high

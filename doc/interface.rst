@@ -182,8 +182,8 @@ beat, with the flags of that beat.
 When ``pix_in_ready`` may rise, the exact latency, the rate, the hold-off after
 a line end and the start sequence at a frame start are specified in Arjuno-SPE
 design plan (Pixel path and Frame sequencing). Back-pressure at the output stops
-the input and does not drop pixels. The latency of 10 cycles holds for each
-pixel whose output is not back-pressured.
+the input and does not drop pixels. The latency of 11 cycles (10 at
+``NUM_MAC`` 24) holds for each pixel whose output is not back-pressured.
 
 
 Register map

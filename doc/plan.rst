@@ -92,7 +92,7 @@ data until the handshake.
 Because the credit rule stops the input instead of the pipeline, the array does not
 stalls and no pixel is dropped under back-pressure. A credit covers a pixel
 from its input handshake to its output handshake. At ``NUM_MAC`` 16 a pixel is
-accepted every 3 cycles and spends 10 in the pipeline, which puts about four in
+accepted every 3 cycles and spends 11 in the pipeline, which puts about four in
 flight, and the skid buffer in ``spe_output`` is sized so that the credit rule
 never lowers the rate while the sink is always ready.
 
@@ -143,6 +143,9 @@ far apart. At ``NUM_MAC`` 16 each cycle is one channel.
    * - input register
      - 1
      - 1
+   * - band register
+     - 1
+     - 1
    * - channel slots
      - 3
      - 2
@@ -156,15 +159,19 @@ far apart. At ``NUM_MAC`` 16 each cycle is one channel.
      - 2
      - 2
    * - total, cycles
+     - 11
      - 10
-     - 9
 
 The latency is counted from the input handshake cycle T to the first cycle in
 which ``pix_out_valid`` is high for that pixel, with no back-pressure at the
-output. It is 10 at ``NUM_MAC`` 16 for all pixels, two cycles inside
-the limit of 12, and one of the two spare cycles may go to the reduction if
-placed timing asks for it. Because the coefficients depend only on position, the
-interpolator computes them ahead and adds nothing to the latency.
+output. It is 11 at ``NUM_MAC`` 16 for all pixels, one cycle inside the limit of
+12, and the spare cycle may go to the reduction if placed timing asks for it.
+The coefficients depend only on position, so the interpolator starts them in the
+cycle that raises ``pix_in_ready``, one cycle before the handshake. The
+horizontal blend takes three stages (slot multiplexers and difference,
+carry-save rows, final add), which is one more than that head start covers, so
+the array copies the bands into its own register and starts the slots a cycle
+after the input register.
 
 The rate within a line is 1,100 / 3 = 366.7 Mpixel/s at ``NUM_MAC`` 16, against
 the 366 Mpixel/s target. A frame of 3,840 x 2,160 (the reset geometry) at 30
@@ -178,7 +185,7 @@ blanking and the hold-offs below.
 and an elaboration check rejects any other value. At 12 a pixel would take four
 cycles, which gives 1,100 / 4 = 275 Mpixel/s and misses the target. 12 is not
 allowed although it would be the smallest array. 24 gives 550 Mpixel/s and a
-latency of 9 for a larger array. The block is built at 16, and the first
+latency of 10 for a larger array. The block is built at 16, and the first
 synthesis's cell count stands as its size (see Sizes).
 
 
@@ -229,12 +236,14 @@ Each result lies between its two inputs and fits 16 bits signed. When no
 matrix bank is active, all coefficients are 0 and so are the outputs.
 
 A tile column needs two 768-bit reads per line. Within a line the next column is
-prepared ahead, and there is no hold-off inside a line. After each ``pix_in_eol``
-handshake, ``pix_in_ready`` stays low while columns 0 and 1 of the next line are
-prepared, for at most 32 cycles from the eol handshake cycle to the next cycle
-with ``pix_in_ready`` high, for a source that is always valid. The planned figure
-is 16 to 24 cycles. At the reset geometry a line is 11,520 cycles, and the
-hold-off costs under 0.3% of the rate.
+prepared ahead, and there is no hold-off inside a line. After each
+``pix_in_eol`` handshake, ``pix_in_ready`` stays low while columns 0 and 1 of
+the next line are prepared, for at most 32 cycles from the eol handshake cycle
+to the next cycle with ``pix_in_ready`` high, for a source that is always valid.
+The two columns are prepared one after the other, each with two reads and a
+three-stage vertical blend of eight coefficients per cycle, and the hold-off is
+25 cycles. At the reset geometry a line is 11,520 cycles, and the hold-off costs
+under 0.3% of the rate.
 
 
 Statistics
@@ -533,7 +542,7 @@ Its steps, in order:
    the interpolator prepares line 0. Then ``pix_in_ready`` may rise.
 
 ``pix_in_ready`` rises at most 64 cycles after the first cycle in which the sof
-beat is valid, for a sink that is ready. The planned figure is about 45 cycles.
+beat is valid, for a sink that is ready. The sequence takes about 47 cycles.
 After the core reset the same bound counts from the release of the core reset.
 ``FRAME_COUNT`` counts the start sequences caused by sof.
 
@@ -660,8 +669,11 @@ minimum covers the synchronizer, the read-modify-write in flight and the
 two-cycle held pulses, and gives the AXI flops at least three ``clk_axi``
 edges in reset. The handshake outputs (``pix_in_ready`` and ``pix_out_valid``
 with ``rst_n``, the AXI ready and valid outputs with both resets) and ``irq``
-are gated low directly. They drop the moment their reset asserts, and no port
-accepts a transfer while the logic behind it is in reset. The AXI domain leaves
+are gated low directly. They drop the moment their reset asserts, and they
+stay low while the synchronized reset of their domain (``core_reset`` or
+``axi_reset``) is asserted, because a pulse of minimum length can end before
+the flops behind them have been cleared. No port accepts a transfer while the
+logic behind it is in reset. The AXI domain leaves
 ``axi_rst_n`` three cycles after the first edge that samples it high (two
 synchronizer stages and the ``axi_reset`` register). The first cycle in which
 each port may accept a transfer is:
@@ -961,9 +973,11 @@ Wire costs about 0.9 ps per um when buffered. We plan 20 levels (540 ps) for a
 stage that crosses more than 50 um, which leaves about 190 ps or 200 um of wire,
 and 16 levels (430 ps) for a stage that starts at an SRAM output, whose 240 ps
 with derate leaves about 55 ps. The critical structures are the multiply and
-reduction of the array across the matrix pairs, the interpolator's horizontal
-blend, and the 768-bit matrix word. If placed timing misses on the reduction,
-the spare latency cycle goes there.
+reduction of the array across the matrix pairs, the interpolator's blends, and
+the 768-bit matrix word. Both blends keep their Booth rows in carry-save form
+and leave the final add to a stage of its own, and the horizontal blend uses one
+of the two spare latency cycles for it. If placed timing misses on the
+reduction, the other spare cycle goes there.
 
 
 Scan and test

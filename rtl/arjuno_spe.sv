@@ -596,15 +596,17 @@ module arjuno_spe
 
   // handshake outputs
   // These drop with the raw reset pin itself, because the synchronized resets
-  // reach the flops behind them only some cycles later.
-  assign pix_in_ready = pix_in_ready_reg & rst_n;
-  assign pix_out_valid = pix_out_valid_reg & rst_n;
-  assign s_axi_awready = awready_reg & rst_n & axi_rst_n;
-  assign s_axi_wready = wready_reg & rst_n & axi_rst_n;
-  assign s_axi_bvalid = bvalid_reg & rst_n & axi_rst_n;
-  assign s_axi_arready = arready_reg & rst_n & axi_rst_n;
-  assign s_axi_rvalid = rvalid_reg & rst_n & axi_rst_n;
-  assign irq = irq_reg & rst_n & axi_rst_n;
+  // reach the flops behind them only some cycles later. They also stay low
+  // while the synchronized reset of their domain is asserted, since a short
+  // pulse on the pin can end before those flops have been cleared.
+  assign pix_in_ready = pix_in_ready_reg & rst_n & ~core_reset;
+  assign pix_out_valid = pix_out_valid_reg & rst_n & ~core_reset;
+  assign s_axi_awready = awready_reg & rst_n & axi_rst_n & ~axi_reset;
+  assign s_axi_wready = wready_reg & rst_n & axi_rst_n & ~axi_reset;
+  assign s_axi_bvalid = bvalid_reg & rst_n & axi_rst_n & ~axi_reset;
+  assign s_axi_arready = arready_reg & rst_n & axi_rst_n & ~axi_reset;
+  assign s_axi_rvalid = rvalid_reg & rst_n & axi_rst_n & ~axi_reset;
+  assign irq = irq_reg & rst_n & axi_rst_n & ~axi_reset;
 
   // scan chains are stitched after placement
   assign scan_out = 16'd0;

@@ -47,6 +47,35 @@ module spe_array
       return rounded[15:0];
   endfunction
 
+  // Band register
+  // The coefficients of a pixel's first slot come two cycles after its handshake, so the slots start a
+  // cycle after pixel_start. The input register takes the next beat before our last slot, hence this copy.
+  logic         band_clock;
+  logic         slot_start;
+  logic [191:0] slot_bands;
+  logic         slot_sof;
+  logic         slot_eol;
+
+  spe_clock_gate u_band_gate (
+    .clk         (clk),
+    .enable      (pixel_start),
+    .test_enable (scan_en),
+    .gated_clk   (band_clock)
+  );
+
+  always_ff @(posedge band_clock) begin
+    slot_bands <= pixel_bands;
+    slot_sof <= pixel_sof;
+    slot_eol <= pixel_eol;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      slot_start <= 1'b0;
+    else
+      slot_start <= pixel_start;
+  end
+
   // Slot sequence
   logic       slot_busy;
   logic [1:0] slot_count;
@@ -56,7 +85,7 @@ module spe_array
     if (reset) begin
       slot_busy <= 1'b0;
       slot_count <= 2'd0;
-    end else if (pixel_start) begin
+    end else if (slot_start) begin
       slot_busy <= 1'b1;
       slot_count <= 2'd1;
     end else if (slot_busy) begin
@@ -65,11 +94,11 @@ module spe_array
     end
   end
 
-  assign issue_tag.valid = pixel_start | slot_busy;
-  assign issue_tag.slot = pixel_start ? 2'd0 : slot_count;
+  assign issue_tag.valid = slot_start | slot_busy;
+  assign issue_tag.slot = slot_start ? 2'd0 : slot_count;
   assign issue_tag.last = issue_tag.slot == 2'(SLOTS - 1);
-  assign issue_tag.sof = pixel_sof;
-  assign issue_tag.eol = pixel_eol;
+  assign issue_tag.sof = slot_sof;
+  assign issue_tag.eol = slot_eol;
 
   // Stage tags
   tag_t multiply_tag;
@@ -122,9 +151,9 @@ module spe_array
 
     // Band (NUM_MAC * slot + lane) mod 16, which depends on the slot only at NUM_MAC 24
     if (SLOTS == 2) begin : g_band_select
-      assign band = issue_tag.slot[0] ? pixel_bands[12 * ((NUM_MAC + lane) % BANDS) +: 12] : pixel_bands[12 * (lane % BANDS) +: 12];
+      assign band = issue_tag.slot[0] ? slot_bands[12 * ((NUM_MAC + lane) % BANDS) +: 12] : slot_bands[12 * (lane % BANDS) +: 12];
     end else begin : g_band_fixed
-      assign band = pixel_bands[12 * lane +: 12];
+      assign band = slot_bands[12 * lane +: 12];
     end
 
     assign coefficient = coefficients[lane * 16 +: 16];

@@ -36,10 +36,11 @@ module spe_interp
   localparam int FILL_LANES = 8;
   localparam int FILL_PARTS = COEFFICIENTS / FILL_LANES;
   localparam int FILL_BITS = FILL_LANES * 16;
+  localparam int GROUP_LANES = 4;
   localparam int STEP_LOAD = 1;
   localparam int STEP_LOWER = 2;
   localparam int STEP_BLEND = 3;
-  localparam int STEP_LAST = STEP_BLEND + FILL_PARTS;
+  localparam int STEP_LAST = STEP_BLEND + FILL_PARTS + 1;
 
   localparam logic [1:0] JOB_LINE_FIRST = 2'd0;
   localparam logic [1:0] JOB_LINE_SECOND = 2'd1;
@@ -126,16 +127,34 @@ module spe_interp
     return {negative, weight[9], one, two};
   endfunction
 
-  // base + ((weight * difference) >>> 10) from registered Booth digits
+  // Carry-save form of base + weight * difference, scaled by 2^10
   // A negative row is the bit inverse of its multiple, and we put the missing +1 into the low base bits,
-  // which are zero, so the base, six rows and the corrections make seven rows in one carry-save tree.
-  function automatic logic [15:0] blend(logic signed [15:0] base, logic signed [16:0] difference, digits_t digits);
-    logic signed [27:0] rows [7];
+  // which are zero, so the base, six rows and the corrections make seven rows. Bits 25:10 of the sum are
+  // the blend, so the rows are kept modulo 2^26 and the final add is left to the next stage.
+  typedef struct packed {
+    logic [25:0] sum;
+    logic [25:0] carry;
+  } partial_t;
+
+  function automatic partial_t compress(logic [25:0] first, logic [25:0] second, logic [25:0] third);
+    partial_t result;
+
+    result.sum = first ^ second ^ third;
+    result.carry = {(first[24:0] & second[24:0]) | (first[24:0] & third[24:0]) | (second[24:0] & third[24:0]), 1'b0};
+    return result;
+  endfunction
+
+  function automatic partial_t blend_rows(logic signed [15:0] base, logic signed [16:0] difference, digits_t digits);
+    logic [25:0] rows [7];
     logic signed [17:0] multiple;
     logic [5:0] one;
     logic [5:0] two;
     logic [5:0] negative;
     logic [9:0] corrections;
+    partial_t low;
+    partial_t high;
+    partial_t middle;
+    partial_t upper;
 
     one = digits.one;
     two = {1'b0, digits.two};
@@ -150,24 +169,31 @@ module spe_interp
         multiple = 18'sd0;
       if (negative[k])
         multiple = ~multiple;
-      rows[k] = 28'(multiple) <<< (2 * k);
+      rows[k] = 26'(28'(multiple) <<< (2 * k));
     end
 
     for (int k = 0; k < 5; k++) begin
       corrections[2 * k] = negative[k];
       corrections[2 * k + 1] = 1'b0;
     end
-    rows[6] = 28'(signed'({base, corrections}));
+    rows[6] = {base, corrections};
 
-    return 16'((rows[0] + rows[1] + rows[2] + rows[3] + rows[4] + rows[5] + rows[6]) >>> 10);
+    // Four levels of 3:2 compressors
+    low = compress(rows[0], rows[1], rows[2]);
+    high = compress(rows[3], rows[4], rows[5]);
+    middle = compress(low.sum, low.carry, high.sum);
+    upper = compress(middle.sum, middle.carry, high.carry);
+    return compress(upper.sum, upper.carry, rows[6]);
+  endfunction
+
+  function automatic logic [15:0] blend_total(partial_t partial);
+    return 16'((partial.sum + partial.carry) >> 10);
   endfunction
 
   // Slot phase
-  // slot_select is a one-hot copy of phase for the wide slot multiplexers in the horizontal blend.
-  logic [1:0]       phase;
-  logic [1:0]       phase_next;
-  logic             phase_last;
-  logic [SLOTS-1:0] slot_select;
+  logic [1:0] phase;
+  logic [1:0] phase_next;
+  logic       phase_last;
 
   assign phase_last = phase == 2'(SLOTS - 1);
 
@@ -181,14 +207,10 @@ module spe_interp
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       phase <= 2'd0;
-      slot_select <= SLOTS'(1);
-    end else begin
+    else
       phase <= phase_next;
-      for (int slot = 0; slot < SLOTS; slot++)
-        slot_select[slot] <= phase_next == 2'(slot);
-    end
   end
 
   // Horizontal position
@@ -231,8 +253,9 @@ module spe_interp
   end
 
   // Column preparation jobs
-  // An ahead job starts the cycle after the shift that frees the fill register and ends about ten cycles later.
-  // The next shift is at least 3 TILE_W cycles away, so the fill register is complete when it shifts in.
+  // An ahead job starts the cycle after the shift that frees the fill register and writes its last part
+  // eleven cycles later. The next shift is at least 2 TILE_W (16) cycles away, so the fill register is
+  // complete when it shifts in.
   logic       prep_busy;
   logic [3:0] prep_step;
   logic [3:0] prep_column;
@@ -358,46 +381,69 @@ module spe_interp
   end
 
   // Vertical blend
-  // The upper tile is loaded into column_fill and blended in place, eight coefficients per cycle.
-  logic                        fill_blend;
-  logic [2:0]                  fill_part;
-  logic                        blend_write;
-  logic [2:0]                  blend_part;
-  logic signed [15:0]          vertical_base [FILL_LANES];
-  logic signed [16:0]          vertical_difference [FILL_LANES];
-  logic [FILL_BITS-1:0]        vertical_result;
-  digits_t                     vertical_digits;
+  // The upper tile is loaded into column_fill and blended in place, eight coefficients per cycle. A part
+  // takes three cycles from its registered operands through the carry-save rows to the final add.
+  logic                 fill_blend;
+  logic [2:0]           fill_part;
+  logic                 blend_write;
+  logic [2:0]           blend_part;
+  logic                 total_write;
+  logic [2:0]           total_part;
+  logic [FILL_BITS-1:0] vertical_result;
+  digits_t              vertical_weight;
 
-  assign fill_blend = prep_busy & (prep_step >= 4'(STEP_BLEND)) & (prep_step < 4'(STEP_LAST));
+  assign fill_blend = prep_busy & (prep_step >= 4'(STEP_BLEND)) & (prep_step < 4'(STEP_BLEND + FILL_PARTS));
   assign fill_part = 3'(prep_step - 4'(STEP_BLEND));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       blend_write <= 1'b0;
       blend_part <= 3'd0;
+      total_write <= 1'b0;
+      total_part <= 3'd0;
     end else begin
       blend_write <= fill_blend;
       blend_part <= fill_part;
+      total_write <= blend_write;
+      total_part <= blend_part;
     end
   end
 
-  always_ff @(posedge clk) begin
-    vertical_digits <= booth((down.started && !down.beyond) ? down.product[19:10] : 10'd0);
-  end
+  assign vertical_weight = booth((down.started && !down.beyond) ? down.product[19:10] : 10'd0);
 
-  for (genvar lane = 0; lane < FILL_LANES; lane++) begin : g_vertical
-    logic signed [15:0] upper;
-    logic signed [15:0] lower;
+  // Digits per lane group
+  // Each group of four lanes has its own copy of the digits to keep their fanout low. The copies are
+  // marked keep, since synthesis would otherwise merge the identical registers again.
+  for (genvar group = 0; group < FILL_LANES / GROUP_LANES; group++) begin : g_vertical
+    digits_t vertical_digits;
 
-    assign upper = column_fill[fill_part * FILL_BITS + lane * 16 +: 16];
-    assign lower = fill_lower[fill_part * FILL_BITS + lane * 16 +: 16];
-
+    (* keep *)
     always_ff @(posedge clk) begin
-      vertical_base[lane] <= upper;
-      vertical_difference[lane] <= 17'(lower) - 17'(upper);
+      vertical_digits <= vertical_weight;
     end
 
-    assign vertical_result[lane * 16 +: 16] = blend(vertical_base[lane], vertical_difference[lane], vertical_digits);
+    for (genvar member = 0; member < GROUP_LANES; member++) begin : g_lane
+      localparam int LANE = group * GROUP_LANES + member;
+      logic signed [15:0] upper;
+      logic signed [15:0] lower;
+      logic signed [15:0] vertical_base;
+      logic signed [16:0] vertical_difference;
+      partial_t           vertical_partial;
+
+      assign upper = column_fill[fill_part * FILL_BITS + LANE * 16 +: 16];
+      assign lower = fill_lower[fill_part * FILL_BITS + LANE * 16 +: 16];
+
+      always_ff @(posedge clk) begin
+        vertical_base <= upper;
+        vertical_difference <= 17'(lower) - 17'(upper);
+      end
+
+      always_ff @(posedge clk) begin
+        vertical_partial <= blend_rows(vertical_base, vertical_difference, vertical_digits);
+      end
+
+      assign vertical_result[LANE * 16 +: 16] = blend_total(vertical_partial);
+    end
   end
 
   for (genvar part = 0; part < FILL_PARTS; part++) begin : g_fill
@@ -406,7 +452,7 @@ module spe_interp
 
     spe_clock_gate u_part_gate (
       .clk         (clk),
-      .enable      (fill_load | (blend_write & (blend_part == 3'(part)))),
+      .enable      (fill_load | (total_write & (total_part == 3'(part)))),
       .test_enable (scan_en),
       .gated_clk   (part_clock)
     );
@@ -422,40 +468,63 @@ module spe_interp
   end
 
   // Horizontal blend
-  logic signed [15:0] pixel_base [NUM_MAC];
-  logic signed [16:0] pixel_difference [NUM_MAC];
-  digits_t            pixel_digits;
+  // A slot takes three cycles as well: the slot multiplexers and the difference, the carry-save rows and
+  // the final add. Each group of lanes has its own slot select and digits, kept apart like the ones above.
+  digits_t pixel_weight;
 
-  always_ff @(posedge clk) begin
-    pixel_digits <= booth((across.started && !across.beyond) ? across.product[19:10] : 10'd0);
-  end
+  assign pixel_weight = booth((across.started && !across.beyond) ? across.product[19:10] : 10'd0);
 
-  for (genvar lane = 0; lane < NUM_MAC; lane++) begin : g_pixel
-    logic signed [15:0] left;
-    logic signed [15:0] right;
+  for (genvar group = 0; group < NUM_MAC / GROUP_LANES; group++) begin : g_pixel
+    logic [SLOTS-1:0] slot_select;
+    digits_t          pixel_digits;
 
-    always_comb begin
-      left = 16'sd0;
-      right = 16'sd0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        left = left | (column_left[slot * SLOT_BITS + lane * 16 +: 16] & {16{slot_select[slot]}});
-        right = right | (column_right[slot * SLOT_BITS + lane * 16 +: 16] & {16{slot_select[slot]}});
-      end
-    end
-
-    // Zero coefficients without an active bank
+    (* keep *)
     always_ff @(posedge clk) begin
-      if (matrix_active) begin
-        pixel_base[lane] <= left;
-        pixel_difference[lane] <= 17'(right) - 17'(left);
+      if (reset) begin
+        slot_select <= SLOTS'(1);
       end else begin
-        pixel_base[lane] <= 16'sd0;
-        pixel_difference[lane] <= 17'sd0;
+        for (int slot = 0; slot < SLOTS; slot++)
+          slot_select[slot] <= phase_next == 2'(slot);
       end
     end
 
+    (* keep *)
     always_ff @(posedge clk) begin
-      coefficients[lane * 16 +: 16] <= blend(pixel_base[lane], pixel_difference[lane], pixel_digits);
+      pixel_digits <= pixel_weight;
+    end
+
+    for (genvar member = 0; member < GROUP_LANES; member++) begin : g_lane
+      localparam int LANE = group * GROUP_LANES + member;
+      logic signed [15:0] left;
+      logic signed [15:0] right;
+      logic signed [15:0] pixel_base;
+      logic signed [16:0] pixel_difference;
+      partial_t           pixel_partial;
+
+      always_comb begin
+        left = 16'sd0;
+        right = 16'sd0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          left = left | (column_left[slot * SLOT_BITS + LANE * 16 +: 16] & {16{slot_select[slot]}});
+          right = right | (column_right[slot * SLOT_BITS + LANE * 16 +: 16] & {16{slot_select[slot]}});
+        end
+      end
+
+      // Zero coefficients without an active bank
+      always_ff @(posedge clk) begin
+        if (matrix_active) begin
+          pixel_base <= left;
+          pixel_difference <= 17'(right) - 17'(left);
+        end else begin
+          pixel_base <= 16'sd0;
+          pixel_difference <= 17'sd0;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        pixel_partial <= blend_rows(pixel_base, pixel_difference, pixel_digits);
+        coefficients[LANE * 16 +: 16] <= blend_total(pixel_partial);
+      end
     end
   end
 

@@ -24,7 +24,7 @@ module spe_output
 );
 
   localparam int SLOTS = CHANNELS * BANDS / NUM_MAC;
-  localparam int LATENCY = SLOTS + 7;
+  localparam int LATENCY = SLOTS + 8;
 
   // Depth for full rate, since the count sees an output handshake a cycle late
   localparam int DEPTH = (LATENCY + 1) / SLOTS + 1;

@@ -1,6 +1,6 @@
 // Per-tile band sums. Sixteen 32-bit accumulators follow one segment, a tile
 // column's pixels of one line. On a later line of a tile row we read the tile's
-// record at the segment's first beat and add it in when it returns, so at the
+// record at the segment's first beat and add it in once it returns, so at the
 // segment's last beat the accumulators hold the new record and are written back.
 module spe_stats
   import spe_pkg::*;
@@ -31,6 +31,7 @@ module spe_stats
   logic        segment_fresh;
   logic        record_read;
   logic        record_return;
+  logic        record_add;
   logic        record_write;
 
   assign beat = stat_valid & stats_collect;
@@ -52,11 +53,13 @@ module spe_stats
     if (reset) begin
       record_read <= 1'b0;
       record_return <= 1'b0;
+      record_add <= 1'b0;
       record_write <= 1'b0;
       stats_memory_address <= 8'd0;
     end else begin
       record_read <= beat & segment_fresh & !stat_row_first;
       record_return <= record_read;
+      record_add <= record_return;
       record_write <= beat & stat_segment_last;
       if (beat & segment_fresh) begin
         stats_memory_address <= {stats_bank, stat_tile};
@@ -67,19 +70,37 @@ module spe_stats
   assign stats_memory_request = record_read | record_write;
   assign stats_memory_write = record_write;
 
-  // accumulators
+  // Returned record
+  // We register the read data before the add, since the SRAM output and a
+  // 32-bit three-operand add do not fit one cycle. The record is then added
+  // three cycles after the segment's first beat, well ahead of its last beat,
+  // which comes at least 14 cycles after the first at the smallest tile.
+  logic         record_clock;
+  logic [511:0] record_held;
+
+  spe_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_return),
+    .test_enable (scan_en),
+    .gated_clk   (record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
+    record_held <= stats_read_data;
+  end
+
+  // Accumulators
   logic sum_clk;
 
   spe_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (beat | record_return | reset),
+    .enable      (beat | record_add | reset),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
 
-  // At NUM_MAC 24 a beat can meet the returning record in one cycle, so each
-  // accumulator adds three operands. The record is added last, which leaves a
-  // single adder between the SRAM output and the accumulator.
+  // A beat can meet the held record in one cycle, so each accumulator adds
+  // three operands.
   for (genvar b = 0; b < BANDS; b++) begin : g_band
     logic [31:0] kept_sum;
     logic [11:0] beat_band;
@@ -87,7 +108,7 @@ module spe_stats
 
     assign kept_sum = beat & segment_fresh ? 32'd0 : record_sum[b];
     assign beat_band = beat ? stat_bands[12*b +: 12] : 12'd0;
-    assign returned_sum = record_return ? stats_read_data[32*b +: 32] : 32'd0;
+    assign returned_sum = record_add ? record_held[32*b +: 32] : 32'd0;
 
     always_ff @(posedge sum_clk) begin
       if (reset) begin
