@@ -8,8 +8,11 @@ R1 to R15 come from that review of the first plan. The changes that followed
 touched the architecture (the handover point, the output format, the AXI reset
 and the sizing rule), and the revised plan was reviewed the same way. C1 to
 C5 are the findings of that second review. All findings below are fixed in
-Arjuno-SPE design plan. The bench runs are named by their ``+test`` argument.
-None of them has been run yet.
+Arjuno-SPE design plan. The bench runs are named by their ``+test`` argument,
+and the checks by the label that the testbench reports when they fail. All 11
+bench runs pass in the sign-off bench check on the RTL of the commit that
+brings this table up to date, with 366.7 Mpixel/s measured and a latency of
+11 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +30,9 @@ None of them has been run yet.
        with tiles of two passes, and the blend uses a matrix two passes old.
      - A pass starts only when no matrix bank is COMPLETE, and the waiting bank
        becomes active at the next handover.
-     - bench run test=modes (short and long blanking, bank state assertion)
+     - ``R1 no pass over a complete bank``, ``R1 bank hand-over``,
+       ``R1 short blanking`` and ``R1 bank switch event`` in the runs fixed and
+       vectors
    * - R2
      - high
      - The bank switches at the frame start after the interpolator has
@@ -35,7 +40,7 @@ None of them has been run yet.
        old matrices.
      - The bank switch and the configuration copy happen in the start sequence
        before line 0 is prepared (see C1 for where it now runs).
-     - bench run test=modes (line 0 after each switch)
+     - ``R2 first line after bank switch`` in every run with a bank switch
    * - R3
      - high
      - An unexpected sof or a sof in mid-line is accepted before the input sees
@@ -44,7 +49,9 @@ None of them has been run yet.
      - One beat of look-ahead on the input, ready held low for the start
        sequence, statistics handed over only after the next sof confirms the
        frame, nothing accumulated outside the grid.
-     - bench run test=geometry, bench run test=stalls
+     - ``R3 line short``, ``R3 line long``, ``R3 frame short``,
+       ``R3 frame long``, ``R3 sof in mid-line`` and
+       ``R3 bad frame statistics discarded`` in the run frames
    * - R4
      - high
      - Because ``rst_n`` stops ``clk_axi``, the register file is not reset when the
@@ -53,15 +60,18 @@ None of them has been run yet.
      - Ordered release (divider, AXI domain after at least two ``clk_axi``
        edges, then the core), with minimum lengths and first accepting cycles
        stated.
-     - bench run test=resets, bench run test=reset_phases, four-state Icarus
-       run
+     - ``R4 reset release``, ``R4 reset release order``,
+       ``R4 core configuration after reset`` and ``R4 AXI ready after reset``
+       in the run resets. A four-state Icarus run is planned as a make target
+       and is not built yet.
    * - R5
      - high
      - ``axi_rst_n`` during a set-memory write lets the old completion arrive
        after the reset and answer the first new read.
      - The core side of the window is reset with the AXI domain. A write that
        reached the memory completes and its response is dropped.
-     - bench run test=reset_phases
+     - ``R5 stale response`` and the reads after ``axi_rst_n`` in every cycle
+       of a window write or read, in the run resets
    * - R6
      - high
      - Settings copied at a frame start change under a pass that spans frames,
@@ -69,7 +79,9 @@ None of them has been run yet.
        written before the set switch diverges.
      - A pass latches its whole configuration at its start. ``STEP`` and
        ``BETA`` are per set, and writes to a set in use get SLVERR.
-     - bench run test=settings
+     - ``R6 settings under a pass``, ``R6 write to the pass's set``,
+       ``R6 write to the core's set``, ``R6 pass spanning frames`` and
+       ``R6 old set free after the pass`` in the run settings
    * - R7
      - high
      - Sixteen plain projected-gradient iterations on a basis with condition
@@ -78,7 +90,9 @@ None of them has been run yet.
      - Accelerated projected gradient on the Gram form, K from 1 to 1,023,
        ``STEP`` and ``BETA`` per set, default K from the model's fit error
        against exact NNLS.
-     - model fit-error check on the bench basis sets, bench run test=workload
+     - The model test of the fit error against an exact NNLS
+       (``make model-test``), and ``R7 adaptive pass result`` in the runs
+       workload, frames, settings and vectors
    * - R8
      - high
      - The first blend after reset reads a bank never written, and a dark tile
@@ -86,50 +100,56 @@ None of them has been run yet.
      - Unblended write until a bank has been active since reset or since
        ``ENABLE`` rose, and a dark tile without a previous matrix takes the
        fixed-mode matrix.
-     - bench run test=modes, bench run test=resets
+     - The phases ``R8 first pass after ENABLE`` and ``R8 ENABLE off and on``
+       in the run fixed, and the run vectors with ``+case=dark``
    * - R9
      - high
      - Nothing tells the AXI master which ``clk`` edge ``clk_axi`` rises on,
        and a master on the wrong phase misses setup by about 120 ps.
      - Registered ``axi_phase`` output, low while the divider is held, and
        its use described in the integration notes.
-     - bench run test=axi, SDC constraint on ``axi_phase``
+     - ``R9 axi_phase`` and ``R9 AXI edge`` in every run, SDC constraint on
+       ``axi_phase``
    * - R10
      - medium
      - The kit's ``fakeram_256x128`` model ORs a write into the old word and
        drives X when not enabled, and ``fakeram7_64x256`` has no model.
      - Project models of both macros used by every simulation, read data used
        only in the cycle after the read.
-     - all bench runs, bench run test=axi (window word overwritten and read
-       back)
+     - ``R10 window overwrite`` in the run axi. The adaptive runs would also
+       fail with a statistics memory that ORs its writes.
    * - R11
      - medium
      - With the blend rounded to nearest and ``ALPHA`` = 16, a difference under
        8 LSB does not move the stored matrix at all.
      - Increment rounded away from zero.
-     - model check, bench run test=settings (step change converges exactly)
+     - The blend convergence test of the model, and ``R11 blend converges`` in
+       the run fixed
    * - R12
      - high
      - The interpolator is 10,000 to 15,000 cells, not 7,000, which puts the
        block at 56,000 to 60,000.
      - The first synthesis counts every unit and corrects the size table.
        ``NUM_MAC`` is no longer used to reach a size (see C5).
-     - first synthesis run, cell table by unit
+     - The cell table by unit from the first synthesis
+       (``runs/cells_by_unit.csv``). The ``NUM_MAC`` decision is recorded with
+       the synthesis runs.
    * - R13
      - medium
      - A balanced tree misses the SRAM hold of 50 ps by 22 to 27 ps at FF and
        needs thousands of hold buffers at the channel mouths.
      - Macro clock pins about 50 ps early, soft blockage in the channels,
        remaining hold buffers budgeted.
-     - clock tree run (offset and buffer count), hold at FF in sign-off
+     - Clock tree run (offset and buffer count), not done yet, and hold at FF
+       in sign-off
    * - R14
      - medium
      - The SRAM Liberty charges 1.35 pJ per clock edge, and a grid sized on the
        fixed macro power alone reads 4 to 5.7% drop.
      - A clock gate on each macro enabled by its chip enable, and the grid
        sized on our own estimate including the Liberty energy.
-     - power estimate in the plan, sign-off power and IR on the workload
-       activity
+     - The power estimate in the plan. Sign-off power and IR on the workload
+       activity have not been run yet.
    * - R15
      - medium
      - About 25 gate levels per stage fill the SS cycle and leave nothing for
@@ -137,7 +157,7 @@ None of them has been run yet.
      - 20 levels for stages that cross more than 50 um, 16 from an SRAM
        output, a spare latency cycle for the horizontal blend and one for the
        reduction.
-     - placed timing run at SS
+     - Placed timing at the SS corner in the placement runs
    * - C1
      - high
      - Software shrinks the geometry for a smaller frame. The frames never
@@ -145,13 +165,13 @@ None of them has been run yet.
        takes effect.
      - The handover runs at every sof, and the configuration is copied there
        when ``COMMIT`` is pending.
-     - bench run test=geometry
+     - ``case 1 shorter frame`` in the run frames
    * - C2
      - high
      - The output range was undefined, and signed saturation to 16 bits clips
        all results above half scale.
      - Unsigned U12.4 output, ``(acc + 128) >>> 8`` clamped to 0 to 65,535.
-     - bench run test=workload
+     - ``case 2 output range`` in the run fixed
    * - C3
      - high
      - ``axi_rst_n`` asserted asynchronously into logic that the core reads can
@@ -159,16 +179,22 @@ None of them has been run yet.
      - ``axi_rst_n`` is synchronized in the ``clk`` domain on assertion and
        release, the handshake outputs are gated low directly, and the copy is
        blocked while it is active.
-     - bench run test=reset_phases
+     - ``case 3 commit half applied`` and ``case 3 commit under reset`` in the
+       run resets. The testbench cannot see from the ports whether the copy is
+       blocked while ``axi_rst_n`` is being synchronized, and a fault that
+       removed the block was not caught, so this part rests on the RTL
+       structure only.
    * - C4
      - medium
      - A frame start between two register writes applies half of a change.
      - ``COMMIT`` bit, configuration writes refused with SLVERR while it is
        pending, ``axi_rst_n`` clears it.
-     - bench run test=settings
+     - ``case 4 write while commit pending`` and
+       ``case 4 frame judged with the new geometry`` in the run settings
    * - C5
      - high
      - The sizing rule could pick ``NUM_MAC`` 12, which gives 275 Mpixel/s
        against the 366 Mpixel/s target.
      - Only 16 and 24 are legal, checked at elaboration.
-     - elaboration check, bench run test=workload (``FIGURE mpixel_per_s``)
+     - Elaboration check, and ``case 5 throughput`` in the run workload (366.7
+       Mpixel/s measured with ``NUM_MAC`` 16)

@@ -196,9 +196,11 @@ module spe_array
       channel_sum <= 24'((32'(pair_sum[0]) + 32'(pair_sum[1]) + 32'sd128) >>> 8);
     end
 
-    always_ff @(posedge clk) begin
-      if (sum_tag.valid)
-        result_word[sum_tag.slot * 16 +: 16] <= clamp(channel_sum);
+    for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
+      always_ff @(posedge clk) begin
+        if (sum_tag.valid && sum_tag.slot == 2'(channel))
+          result_word[channel * 16 +: 16] <= clamp(channel_sum);
+      end
     end
   end else begin : g_sum24
     // Slot 0 carries channel 0 and bands 0-7 of channel 1, slot 1 bands 8-15 of channel 1 and channel 2
