@@ -710,12 +710,14 @@ Arjuno-SPE interface, Resets.
 Sizes
 =====
 
-The planned unit sizes below are to be corrected by the first synthesis, whose
-figures go into the empty columns. The interpolator was first planned at 7,000
-cells, but its two or three 768-bit column registers (2,300 to 3,100 flops) and
-the horizontal blend put it at 10,000 to 15,000.
+The first synthesis of the full RTL (run first-synthesis in runs/, hierarchical
+count with the flow's own mapping) corrected the planned unit sizes as below.
+The interpolator was first planned at 7,000 cells, but its 768-bit column
+registers and the two blends with their carry-save stages make it the largest
+unit. The solver and former keep their Gram, weight and tile-word registers in
+flops, and the statistics unit holds the record read data for its add.
 
-.. list-table:: Cells by unit (planned, to be corrected by the first synthesis)
+.. list-table:: Cells by unit, planned and at the first synthesis
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -725,37 +727,41 @@ the horizontal blend put it at 10,000 to 15,000.
      - synthesis area (um2)
    * - ``spe_array``
      - 21,000
-     -
-     -
+     - 23,211
+     - 3,017
    * - ``spe_solver`` and ``spe_former``
      - 9,500
-     -
-     -
+     - 21,156
+     - 2,814
    * - ``spe_interp``
      - 10,000 to 15,000
-     -
-     -
+     - 33,542
+     - 4,814
    * - ``spe_stats``
      - 4,000
-     -
-     -
+     - 10,345
+     - 1,266
    * - ``spe_input``, ``spe_output``, ``spe_axi_regs``, ``spe_frame_ctrl``
      - 7,500
-     -
-     -
+     - 5,815
+     - 733
    * - block before hold and repair buffers
      - 52,000 to 57,000
-     -
-     -
+     - 94,192
+     - 12,655 (cells), 27,934 with macros
    * - flops (scan)
      - 9,000 to 11,500
-     -
+     - 13,122
      -
 
-With hold and repair buffers we expect 55,000 to 60,000 placed cells, and the
-floorplan below is sized for anything from the 49,000 of the requirements up to
-60,000. Nothing is padded or cut to reach 49,000. ``NUM_MAC`` stays at 16 whatever the count,
-because 24 only adds cells and 12 misses the rate.
+``NUM_MAC`` stays at 16. It is the smallest legal value, and 24 would only add
+array and interpolator lanes, so no legal setting comes nearer 49,000 cells.
+The flat netlist that we place has 88,381 cells. The count is above the
+estimate because of the units above, not because of the array, and nothing is
+padded or cut to move it. It stays under the sign-off ceiling of 98,000.
+
+Hold and repair buffers add to this at placement, and the floorplan is sized
+from the synthesized area, not from the planned count.
 
 
 Floorplan

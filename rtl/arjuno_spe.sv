@@ -50,6 +50,8 @@ module arjuno_spe
   logic clk_axi;
   logic core_reset;
   logic axi_reset;
+  logic core_port_enable;
+  logic axi_port_enable;
   logic axi_rst_sync;
 
   spe_clock_div u_clock_div (
@@ -61,6 +63,8 @@ module arjuno_spe
     .axi_phase    (axi_phase),
     .core_reset   (core_reset),
     .axi_reset    (axi_reset),
+    .core_port_enable (core_port_enable),
+    .axi_port_enable  (axi_port_enable),
     .axi_rst_sync (axi_rst_sync)
   );
 
@@ -599,14 +603,14 @@ module arjuno_spe
   // reach the flops behind them only some cycles later. They also stay low
   // while the synchronized reset of their domain is asserted, since a short
   // pulse on the pin can end before those flops have been cleared.
-  assign pix_in_ready = pix_in_ready_reg & rst_n & ~core_reset;
-  assign pix_out_valid = pix_out_valid_reg & rst_n & ~core_reset;
-  assign s_axi_awready = awready_reg & rst_n & axi_rst_n & ~axi_reset;
-  assign s_axi_wready = wready_reg & rst_n & axi_rst_n & ~axi_reset;
-  assign s_axi_bvalid = bvalid_reg & rst_n & axi_rst_n & ~axi_reset;
-  assign s_axi_arready = arready_reg & rst_n & axi_rst_n & ~axi_reset;
-  assign s_axi_rvalid = rvalid_reg & rst_n & axi_rst_n & ~axi_reset;
-  assign irq = irq_reg & rst_n & axi_rst_n & ~axi_reset;
+  assign pix_in_ready = pix_in_ready_reg & rst_n & core_port_enable;
+  assign pix_out_valid = pix_out_valid_reg & rst_n & core_port_enable;
+  assign s_axi_awready = awready_reg & rst_n & axi_rst_n & axi_port_enable;
+  assign s_axi_wready = wready_reg & rst_n & axi_rst_n & axi_port_enable;
+  assign s_axi_bvalid = bvalid_reg & rst_n & axi_rst_n & axi_port_enable;
+  assign s_axi_arready = arready_reg & rst_n & axi_rst_n & axi_port_enable;
+  assign s_axi_rvalid = rvalid_reg & rst_n & axi_rst_n & axi_port_enable;
+  assign irq = irq_reg & rst_n & axi_rst_n & axi_port_enable;
 
   // scan chains are stitched after placement
   assign scan_out = 16'd0;

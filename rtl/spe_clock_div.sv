@@ -11,6 +11,8 @@ module spe_clock_div (
   output logic axi_phase,
   output logic core_reset,
   output logic axi_reset,
+  output logic core_port_enable,
+  output logic axi_port_enable,
   output logic axi_rst_sync
 );
 
@@ -71,6 +73,14 @@ module spe_clock_div (
   always_ff @(posedge clk) begin
     axi_reset <= (release_count < 3'd6) | axi_rst_sync;
     core_reset <= (release_count != 3'd7);
+  end
+
+  // port gates
+  // Separate flops gate the handshake outputs, so the output paths don't pass
+  // through the buffer trees of the two reset nets.
+  always_ff @(posedge clk) begin
+    axi_port_enable <= (release_count >= 3'd6) & ~axi_rst_sync;
+    core_port_enable <= (release_count == 3'd7);
   end
 
 endmodule
