@@ -1,1 +1,110 @@
 # flow targets
+include flow/config.mk
+
+THREADS ?= 8
+PYTHON ?= python3
+OPENROAD ?= openroad
+YOSYS ?= yosys
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+
+KIT_DIR := $(BUILD)/kit
+FLOW_DIR := $(BUILD)/flow
+STAMP_DIR := $(FLOW_DIR)/stamps
+SCRIPTS := flow/scripts
+SDC_FILES := flow/sdc/arjuno_spe_func.sdc flow/sdc/arjuno_spe_shift.sdc flow/sdc/arjuno_spe_common.sdc
+
+export KIT_DIR
+export OUT_DIR := $(FLOW_DIR)
+export SDC_FUNC := flow/sdc/arjuno_spe_func.sdc
+
+OPENROAD_RUN = $(OPENROAD) -no_splash -threads $(THREADS) -exit
+OPENROAD_PYTHON = $(OPENROAD) -python -exit
+
+.PHONY: kit synth cells floorplan pdn place check-floorplan picture power-sources FORCE
+
+# Content stamps
+# A stage reruns when the content of its scripts or settings changes, not on a touch.
+define content_stamp
+$(STAMP_DIR)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,kit,$(SCRIPTS)/setup_kit.py flow/config.mk))
+$(eval $(call content_stamp,synth,design.json $(RTL_FILES) $(SCRIPTS)/synth.tcl $(SCRIPTS)/abc_delay.script))
+$(eval $(call content_stamp,floorplan,flow/config.mk $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/place_macros.py $(SCRIPTS)/place_pins.py))
+$(eval $(call content_stamp,pdn,$(SCRIPTS)/pdn.tcl))
+$(eval $(call content_stamp,place,flow/config.mk $(SDC_FILES) $(SCRIPTS)/timing_setup.tcl $(SCRIPTS)/scan_swap.py \
+  $(SCRIPTS)/global_place.tcl $(SCRIPTS)/stitch_chains.py $(SCRIPTS)/place.tcl))
+
+# kit
+kit: $(KIT_DIR)/kit.tcl
+
+$(KIT_DIR)/kit.tcl: $(STAMP_DIR)/kit.sha
+	$(PYTHON) $(SCRIPTS)/setup_kit.py --platform $(PLATFORM_DIR) --out $(KIT_DIR)
+
+# synthesis
+synth: $(FLOW_DIR)/synth.v
+
+$(FLOW_DIR)/synth.v: $(STAMP_DIR)/synth.sha $(KIT_DIR)/kit.tcl
+	mkdir -p $(FLOW_DIR)/logs
+	$(YOSYS) -c $(SCRIPTS)/synth.tcl -q -l $(FLOW_DIR)/logs/1_synth.log
+	@grep -m1 -A0 "cells$$" $(FLOW_DIR)/synth_stat.txt
+
+# Per-unit count from a synthesis that keeps the hierarchy; the flat netlist above is the one we place.
+cells: runs/cells_by_unit.csv
+
+runs/cells_by_unit.csv: $(STAMP_DIR)/synth.sha $(KIT_DIR)/kit.tcl $(SCRIPTS)/count_cells.py
+	mkdir -p $(FLOW_DIR)/logs
+	SYNTH_HIERARCHY=1 $(YOSYS) -c $(SCRIPTS)/synth.tcl -q -l $(FLOW_DIR)/logs/1_synth_units.log
+	$(PYTHON) $(SCRIPTS)/count_cells.py $(FLOW_DIR)/synth_units.json > $@
+	@cat $@
+
+# floorplan
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+$(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha $(FLOW_DIR)/synth.v
+	mkdir -p $(FLOW_DIR)/logs
+	$(OPENROAD_RUN) -log $(FLOW_DIR)/logs/2_1_outline.log $(SCRIPTS)/floorplan.tcl
+	$(OPENROAD_PYTHON) $(SCRIPTS)/place_macros.py $(FLOW_DIR)/1_1_outline.odb $(FLOW_DIR)/1_2_macros.odb
+	$(OPENROAD_PYTHON) $(SCRIPTS)/place_pins.py $(FLOW_DIR)/1_2_macros.odb $@
+
+# power grid
+pdn: $(FLOW_DIR)/3_pdn.odb
+
+$(FLOW_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.sha $(FLOW_DIR)/2_floorplan.odb
+	$(OPENROAD_RUN) -log $(FLOW_DIR)/logs/3_pdn.log $(SCRIPTS)/pdn.tcl
+
+power-sources: $(FLOW_DIR)/power_sources.toml
+
+$(FLOW_DIR)/power_sources.toml: $(FLOW_DIR)/3_pdn.odb $(SCRIPTS)/feed_points.py
+	$(OPENROAD_PYTHON) $(SCRIPTS)/feed_points.py $< $@
+
+# placement
+place: $(FLOW_DIR)/placed.odb
+
+$(FLOW_DIR)/4_1_scan.odb: $(STAMP_DIR)/place.sha $(FLOW_DIR)/3_pdn.odb
+	$(OPENROAD_PYTHON) $(SCRIPTS)/scan_swap.py $(FLOW_DIR)/3_pdn.odb $@
+
+$(FLOW_DIR)/4_2_global.odb: $(FLOW_DIR)/4_1_scan.odb
+	$(OPENROAD_RUN) -log $(FLOW_DIR)/logs/4_2_global.log $(SCRIPTS)/global_place.tcl
+
+$(FLOW_DIR)/4_3_stitched.odb: $(FLOW_DIR)/4_2_global.odb
+	$(OPENROAD_PYTHON) $(SCRIPTS)/stitch_chains.py $< $@
+
+$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/4_3_stitched.odb
+	$(OPENROAD_RUN) -log $(FLOW_DIR)/logs/4_4_place.log $(SCRIPTS)/place.tcl
+	cp $(FLOW_DIR)/4_place.odb $@
+
+# checks and picture
+check-floorplan: $(FLOW_DIR)/placed.odb
+	$(OPENROAD_RUN) -log $(FLOW_DIR)/logs/check_floorplan_func.log $(SCRIPTS)/check_floorplan.tcl
+	CHECK_SDC=flow/sdc/arjuno_spe_shift.sdc CHECK_ENDPOINTS=0 \
+	  $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/check_floorplan_shift.log $(SCRIPTS)/check_floorplan.tcl
+
+picture: runs/layout_placed.png
+
+runs/layout_placed.png: $(FLOW_DIR)/placed.odb $(SCRIPTS)/picture.py
+	$(KLAYOUT_PYTHON) $(SCRIPTS)/picture.py --kit $(KIT_DIR)/kit.json --def $(FLOW_DIR)/placed.def --out $@

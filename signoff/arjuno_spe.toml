@@ -1,0 +1,33 @@
+# Arjuno-SPE sign-off configuration: what follows the implementation
+include = "signoff/arjuno_spe.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/arjuno_spe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/arjuno_spe_shift.sdc"]
+
+# project models: the kit's 256x128 model ORs writes, the 64x256 has none
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+# scan ports stand in the RTL but are wired only after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
