@@ -12,3 +12,4 @@ include make/rtl.mk
 include make/model.mk
 include make/flow.mk
 include make/signoff.mk
+include make/fourstate.mk

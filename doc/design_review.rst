@@ -62,8 +62,8 @@ brings this table up to date, with 366.7 Mpixel/s measured and a latency of
        stated.
      - ``R4 reset release``, ``R4 reset release order``,
        ``R4 core configuration after reset`` and ``R4 AXI ready after reset``
-       in the run resets. A four-state Icarus run is planned as a make target
-       and is not built yet.
+       in the run resets, and the four-state Icarus run (``make fourstate``),
+       in which no control output is unknown after reset.
    * - R5
      - high
      - ``axi_rst_n`` during a set-memory write lets the old completion arrive

@@ -11,7 +11,7 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/flow/placed.odb --out $(SIGNOFF_OUT)/early
 
 # the test command of the README
-ci: model-test signoff-function place signoff-early check-floorplan
+ci: model-test fourstate signoff-function place signoff-early check-floorplan
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

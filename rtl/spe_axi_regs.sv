@@ -369,7 +369,7 @@ module spe_axi_regs
       case (window_state)
         WINDOW_IDLE: begin
           if (window_grant) begin
-            window_state <= window_read_pending ? WINDOW_READ_DATA : WINDOW_WRITE;
+            window_state <= window_state_t'(window_read_pending ? WINDOW_READ_DATA : WINDOW_WRITE);
           end
         end
         WINDOW_READ_DATA: begin

@@ -190,7 +190,7 @@ module spe_frame_ctrl
           end
           STATS_FILL: begin
             if (stats_closing) begin
-              stats_state[i] <= frame_good ? STATS_READY : STATS_FREE;
+              stats_state[i] <= stats_state_t'(frame_good ? STATS_READY : STATS_FREE);
             end
           end
           STATS_READY: begin
