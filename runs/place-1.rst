@@ -1,5 +1,5 @@
-Placement 1: first full RTL
-===========================
+Placement run place-1: first full RTL
+=====================================
 
 The first run of ``make place`` on the complete RTL, before the next revision of
 ``spe_interp``, ``spe_array``, ``spe_output``, ``spe_stats`` and the top. Synthesis gave 89,711 cells, of which

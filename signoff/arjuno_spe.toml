@@ -31,3 +31,32 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
+
+# Budgets of ports that the specification leaves to the implementation.
+# axi_phase is a clk-domain output that the AXI master uses as a clock enable.
+[[timing.port]]
+name = ["axi_phase"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+# scan ports carry no data in func but keep a timed path to the first chain flop
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.455]
+
+# shift at 100 MHz: the tester's share of the 10 ns cycle on every port
+[[timing.port]]
+name = ["scan_in*", "pix_*", "s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*", "pix_*", "s_axi_*", "irq", "axi_phase"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]

@@ -1,0 +1,5 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+synth-mapping,synth,,,,,,27308,"91,680 cells with the &nf mapping, was 116,258 with the map script; spe_array alone 22,913 cells at +254 ps ideal"
+place-0,place,-109,-96445,,0.099,,29932,"hand-run scripts on an earlier RTL; scan_en left unbuffered"
+place-1,place,-214,-263243,-7.7,0.099,,29647,"first make run on the full RTL; 2054 violating endpoints, worst in u_interp blends; scan_en unbuffered"
+place-2,place,-315,-1833,-8.6,0.0998,,29188,"clk -1.5 ps (bar met); clk_axi -315 ps from a clk flop gating the AXI handshake outputs"
