@@ -600,9 +600,14 @@ Reset release
 release counter. The counter resets synchronously while ``rst_sync_n`` is 0 and
 counts up to 7. The AXI domain reset ``axi_reset`` (registered,
 ``counter < 6`` or the synchronized ``axi_rst_n``) releases one cycle after the
-count reaches 6, and the core reset ``core_reset`` one cycle later. Every flop
-outside ``spe_sync`` and the divider has a synchronous reset, because the kit's
-scan flops have no asynchronous one. Counting the first ``clk`` edge that samples
+count reaches 6, and the core reset ``core_reset`` one cycle later. Every reset
+outside ``spe_sync`` and the divider is synchronous, because the kit's scan flops
+have no asynchronous one. Control, state, valid and port registers are reset.
+Wide datapath registers that are always written before they are read (the input
+band register, column and staging registers, blend, multiplier and reduction
+stages, the skid entries and the solver's and former's operand and tile-word
+registers) carry no reset, which saves about 9,000 cells. The four-state run and
+the bench's random starts show that no output depends on them after reset. Counting the first ``clk`` edge that samples
 ``rst_n`` high as edge 1, the release runs as follows:
 
 .. list-table::
