@@ -79,8 +79,18 @@ module spe_clock_div (
   // Separate flops gate the handshake outputs, so the output paths don't pass
   // through the buffer trees of the two reset nets.
   always_ff @(posedge clk) begin
-    axi_port_enable <= (release_count >= 3'd6) & ~axi_rst_sync;
     core_port_enable <= (release_count == 3'd7);
+  end
+
+  // The AXI gate runs on clk_axi, so its path to the AXI outputs has the whole
+  // AXI cycle. It clears at once with rst_n because clk_axi stops then and a
+  // synchronous clear would leave it stale until the divider restarts.
+  always_ff @(posedge clk_axi or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      axi_port_enable <= 1'b0;
+    end else begin
+      axi_port_enable <= ~axi_reset;
+    end
   end
 
 endmodule
