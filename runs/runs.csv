@@ -3,3 +3,4 @@ synth-mapping,synth,,,,,,27308,"91,680 cells with the &nf mapping, was 116,258 w
 place-0,place,-109,-96445,,0.099,,29932,"hand-run scripts on an earlier RTL; scan_en left unbuffered"
 place-1,place,-214,-263243,-7.7,0.099,,29647,"first make run on the full RTL; 2054 violating endpoints, worst in u_interp blends; scan_en unbuffered"
 place-2,place,-315,-1833,-8.6,0.0998,,29188,"clk -1.5 ps (bar met); clk_axi -315 ps from a clk flop gating the AXI handshake outputs"
+place-3,123b1c1,placement,-296.0,-1864,-9.0,not routed,not routed,29036,"clk group -8.3 ps; AXI outputs -281 to -296 ps: gate flop on clk timed against clk_axi"
