@@ -1,6 +1,7 @@
-run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
-synth-mapping,synth,,,,,,27308,"91,680 cells with the &nf mapping, was 116,258 with the map script; spe_array alone 22,913 cells at +254 ps ideal"
-place-0,place,-109,-96445,,0.099,,29932,"hand-run scripts on an earlier RTL; scan_en left unbuffered"
-place-1,place,-214,-263243,-7.7,0.099,,29647,"first make run on the full RTL; 2054 violating endpoints, worst in u_interp blends; scan_en unbuffered"
-place-2,place,-315,-1833,-8.6,0.0998,,29188,"clk -1.5 ps (bar met); clk_axi -315 ps from a clk flop gating the AXI handshake outputs"
-place-3,123b1c1,placement,-296.0,-1864,-9.0,not routed,not routed,29036,"clk group -8.3 ps; AXI outputs -281 to -296 ps: gate flop on clk timed against clk_axi"
+run,rtl_commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+synth-mapping,7622b1a,synthesis,,,,,,27308,"91,680 cells with the &nf mapping, was 116,258 with the map script; spe_array alone 22,913 cells at +254 ps ideal"
+place-0,uncommitted,placement,-109,-96445,,0.099,not routed,29932,"hand-run scripts on an earlier RTL; scan_en left unbuffered"
+place-1,7622b1a,placement,-214,-263243,-7.7,0.099,not routed,29647,"first make run on the full RTL; 2054 violating endpoints, worst in u_interp blends; scan_en unbuffered"
+first-synthesis,7ddef1b,synthesis,,,,,,27934,"94,192 cells by unit, 88,381 flat; NUM_MAC stays 16"
+place-2,7ddef1b,placement,-315,-1833,-8.6,0.0998,not routed,29188,"clk -1.5 ps (bar met); clk_axi -315 ps from a clk flop gating the AXI handshake outputs"
+place-3,123b1c1,placement,-296,-1864,-9.0,,not routed,29036,"clk -8.3 ps; AXI outputs -281 to -296 ps: gate flop on clk timed against clk_axi"

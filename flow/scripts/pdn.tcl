@@ -13,10 +13,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # each net. Fed only at the north and south ends, the vertical straps carry the current of a
 # uniformly loaded sheet, so the drop at mid-height is I * H * rho / (8 * W * f), with f the
 # fraction of the width that one net's vertical straps cover. At 0.4 ohm per square this is
-# 2.7 mV / f at our 1.5:1 outline, and f = 0.22 (M7 0.544 um every 4 um, M5 0.504 um every
-# 5.4 um) leaves 12 mV. Rails to the M5 straps and the via stacks add about 2 mV, and the
-# rest stays as margin. That keeps about 70% of the M7 and 80% of the M5 tracks for signals,
-# over the macros too.
+# 2.7 mV / f at our 1.5:1 outline, and f = 0.22 (M7 0.544 um about every 4.1 um on its grid,
+# M5 0.504 um every 5.4 um) leaves 12 mV. Rails to the M5 straps and the via stacks add about
+# 2 mV, and the rest stays as margin. That keeps about 70% of the M7 and 80% of the M5 tracks
+# for signals, over the macros too.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

@@ -62,6 +62,8 @@ opt
 setundef -zero
 
 # logic
+# ABC maps with LVT alone, and repair spends SLVT (at most a quarter of the cells) only on
+# the paths that need it after placement.
 set liberty_args {}
 foreach lib $lvt_libs {
   lappend liberty_args -liberty $lib
@@ -71,9 +73,12 @@ set channel [open $constraints w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $channel "set_load 3.898"
 close $channel
+
+# Yosys keeps merged libraries in a cache under /tmp across runs and users; we read the
+# Liberty files afresh so that a stale merge never maps the design.
 libcache -scl -disable
 abc -script [file dirname [info script]]/abc_delay.script {*}$liberty_args {*}$dont_use_args \
-  -constr $constraints -D 909
+  -constr $constraints
 
 splitnets
 opt_clean -purge
