@@ -20,14 +20,14 @@ and `doc/design_review.rst` (review findings and the tests that cover them).
 ## Targets and results
 
 Each figure names the run that made it, and `runs/runs.csv` gives each run's RTL commit. The bench and
-mutant figures are from commit 123b1c1, the bench figures also hold at dd0c786. The block is not signed off: it has not been routed yet.
+mutant figures are from commit dd0c786. The block is not signed off: it has not been routed yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput within a line | at least 366 Mpixel/s | 366.7 Mpixel/s | bench run test=workload (sign-off bench check) |
 | pixel latency | at most 12 cycles | 11 cycles, the same for every pixel | bench run test=workload |
 | bench runs | all pass | 11 of 11 | sign-off bench check |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 caught; three survivors listed under Open | sign-off mutants check |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 caught at dd0c786; two survivors listed under Open | sign-off mutants check |
 | cells | about 49,000 (ceiling 98,000) | 88,381 flat, 94,192 by unit | first-synthesis |
 | setup slack at placement, SS, 5% OCV, 30 ps uncertainty | no worse than -45 ps (trial bar) | clk: -8.3 ps; AXI outputs -296 ps (cause fixed in dd0c786, not yet re-placed) | place-3 |
 | setup and hold slack after routing, every mode and corner | 0 | not run | |
@@ -78,8 +78,7 @@ The open sign-off items are listed in `signoff/pending`. In short:
 - Clock tree, routing, GDS, hand-off views and the full sign-off run are not done.
 - The cell count is above the 49,000 estimate (see the plan's Sizes section).
 - Coverage is not measured yet.
-- Three mutants survive the bench and need better tests: `rst_n` stuck at 1 in the gating of
-  `s_axi_rvalid` (the port enable flop covers the same cycles), the former's reset of its result
-  valid stuck inactive, and a stuck condition in the solver's Gram exponent step.
+- Two mutants survive the bench and need better tests: the former's reset of its result valid
+  stuck inactive, and a stuck condition in the solver's Gram exponent step.
 - The bench cannot see from the ports whether the configuration copy is blocked while `axi_rst_n`
   is being synchronized; that part rests on the RTL structure.
