@@ -5,3 +5,4 @@ place-1,7622b1a,placement,-214,-263243,-7.7,0.099,not routed,29647,"first make r
 first-synthesis,7ddef1b,synthesis,,,,,,27934,"94,192 cells by unit, 88,381 flat; NUM_MAC stays 16"
 place-2,7ddef1b,placement,-315,-1833,-8.6,0.0998,not routed,29188,"clk -1.5 ps (bar met); clk_axi -315 ps from a clk flop gating the AXI handshake outputs"
 place-3,123b1c1,placement,-296,-1864,-9.0,,not routed,29036,"clk -8.3 ps; AXI outputs -281 to -296 ps: gate flop on clk timed against clk_axi"
+place-4,dd0c786,placement,-0.97,-0.97,-8.9,,not routed,29016,"one endpoint short (u_array/low_product[40]); AXI outputs met with the gate on clk_axi"

@@ -10,7 +10,7 @@ stack (M8, M9, V7 and V8 removed), clocked at 1.1 GHz, with eleven SRAM macros.
 
 ![placed layout](runs/layout_placed.png)
 
-The picture is the placed design (run place-3): the south band holds the statistics and matrix
+The picture is the placed design (run place-4): the south band holds the statistics and matrix
 macro pairs with their channels, the set memory sits on the north edge.
 
 The design is described in `doc/plan.rst` (specification, floorplan and clocking),
@@ -19,8 +19,8 @@ and `doc/design_review.rst` (review findings and the tests that cover them).
 
 ## Targets and results
 
-Each figure names the run that made it, and `runs/runs.csv` gives each run's RTL commit. The bench and
-mutant figures are from commit dd0c786. The block is not signed off: it has not been routed yet.
+Each figure names the run that made it, and `runs/runs.csv` gives each run's RTL commit. The bench,
+mutant and placement figures are from the RTL of commit dd0c786. The block is not signed off: it has not been routed yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -29,7 +29,7 @@ mutant figures are from commit dd0c786. The block is not signed off: it has not 
 | bench runs | all pass | 11 of 11 | sign-off bench check |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 caught at dd0c786; two survivors listed under Open | sign-off mutants check |
 | cells | about 49,000 (ceiling 98,000) | 88,381 flat, 94,192 by unit | first-synthesis |
-| setup slack at placement, SS, 5% OCV, 30 ps uncertainty | no worse than -45 ps (trial bar) | clk: -8.3 ps; AXI outputs -296 ps (cause fixed in dd0c786, not yet re-placed) | place-3 |
+| setup slack at placement, SS, 5% OCV, 30 ps uncertainty | no worse than -45 ps (trial bar) | -0.97 ps, one endpoint | place-4 |
 | setup and hold slack after routing, every mode and corner | 0 | not run | |
 | insertion delay, clk / through the divider | 350 / 420 ps | not run (no clock tree yet) | |
 | SLVT share | at most 25% | not run | |
@@ -68,13 +68,12 @@ of the lock, design, bench and mutants, synthesis and the flow through placement
 - Full RTL at `NUM_MAC` 16, lint clean; the bench passes all eleven runs on it.
 - Reduced-stack kit set-up, constraints for the `func` and `shift` modes, own synthesis, floorplan,
   power grid, scan swap and stitching into 16 chains, placement with repair at both corners.
+- Placed timing within the trial bar: -0.97 ps at the slow corner (run place-4).
 
 ## Open
 
 The open sign-off items are listed in `signoff/pending`. In short:
 
-- Placed timing: the core clock meets the trial bar, the AXI outputs missed it in place-3; the cause is
-  fixed in the RTL and awaits the next placement (`runs/place-3.rst`).
 - Clock tree, routing, GDS, hand-off views and the full sign-off run are not done.
 - The cell count is above the 49,000 estimate (see the plan's Sizes section).
 - Coverage is not measured yet.
