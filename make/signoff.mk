@@ -20,9 +20,12 @@ power-sources-check: $(FLOW_DIR)/power_sources.toml
 
 # Full sign-off: the layout, its views, the command, and the project's own scripts.
 # An own script that fails must stand in signoff/pending under its target name.
+# The own scripts run even when the command fails, so that both verdicts are on record.
 signoff: gds views
-	$(MAKE) --no-print-directory signoff-command
-	$(MAKE) --no-print-directory signoff-own
+	status=0; \
+	$(MAKE) --no-print-directory signoff-command || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
 
 signoff-command:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)

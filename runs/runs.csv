@@ -10,3 +10,5 @@ place-5,dd0c786,placement,-0.97,-0.97,-8.9,,not routed,29016,"place-4 with the r
 cts-1,dd0c786,clock tree,-0.80,-1.09,-12.2,,not routed,29777,"clk insertion 426 ps at SS (limit 350); SRAM clocks lead the mean by 29 to 51 ps; 3697 HB4 hold cells"
 groute-1,dd0c786,global route,0.00,0.00,3.96,0,not routed,29940,"no overflow on M2-M7 (usage 26%); repair from -93.5 ps setup and -111 ps hold at global-route parasitics; 100 max-slew pins left"
 route-1,dd0c786,detailed route,-31.08,-277.46,-22.39,0,0 router markers,29940,"64 min on 10 threads; own extraction, no ECO round; GDS has 0 shapes above M7"
+eco-1,dd0c786,ECO and detailed route,-96.91,-398.46,-59.89,,0 router markers,29952,"every signal net routed again (67 min, 10 threads); statistics RAM clock gates moved off the solver's record gate; own extraction"
+signoff-1,dd0c786,sign-off,-109.8,,-59.6,,0 deck markers in 111 of 551 windows,29952,"signoff run on eco-1: func setup at SS, hold at FF; shift output setup -142.0 ps; gatesim, equiv, LVS, routing, IR (1.43%) pass; 38.7 mW"

@@ -68,3 +68,29 @@ output_ns = [0.0, 4.0]
 module = "spe_former"
 text = ["default: begin"]
 reason = "the 4-bit sequencer state resets to STATE_IDLE and every transition loads a named code, so the default arm for the 7 unused codes cannot be reached by any input sequence"
+
+# AXI4-Lite inputs that the register file does not decode: registers are word aligned and the
+# protection attributes are ignored (Interface, AXI4-Lite port)
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "address bits [1:0] and the protection attributes are ignored by the register file"
+
+# Responses are OKAY (00) or SLVERR (10) only, so bit 0 is always 0
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers OKAY or SLVERR only, whose low bit is 0"
+
+# reset synchronizers in the divider
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_div.rst_sync_n_reg", "u_clock_div.u_reset_sync.stage[*]_reg"]
+reason = "rst_n asserts asynchronously and is released through a two-stage synchronizer in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_clock_div.u_axi_reset_sync.stage[*]_reg"]
+reason = "axi_rst_n is taken through a two-stage synchronizer in the clk domain on both edges"
