@@ -985,10 +985,21 @@ As built (run cts-1), the tree misses two of these figures at SS. The latest
 buffers deep. The macro clocks lead the mean by
 29 to 51 ps. Hold repair needed 3,697 delay cells, most of them on scan paths
 between chain neighbours on different branches, since the chains are stitched by
-placement alone.
+placement alone. After routing and the ECO round the mean ``clk`` arrival in
+sign-off is 298 ps at SS, three port registers sit 109 ps from that mean, and hold
+at FF misses by 60 ps at the statistics RAMs (run signoff-1).
 
-LVT is the main flavour (flops, clock buffers, most logic). SLVT is used only on
-critical paths and on at most 25% of the cells.
+The tree step now goes further (run cts-2, not yet routed). The tree buffers, the
+root and the clock gates are SLVT, a buffer at the ``clk`` pin drives the root
+net, each RTL clock gate drives its branch directly, registers far from their
+leaf move to a nearer leaf of the same gate, late gated branches are tapped
+earlier, and only nets of the ungated tree may take an SRAM tap. The scan chains
+are then restitched in 10 ps bands of clock arrival, so that few scan paths run
+from an early to a late clock. On placement parasitics this gives 343 ps latest
+insertion at SS and 2,614 hold cells, with the SRAM lead spread from 2 to 71 ps.
+
+LVT is the main flavour (flops, most logic). SLVT is used on the clock tree, on
+critical paths, and on at most 25% of the cells.
 
 
 Stage budget
