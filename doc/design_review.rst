@@ -140,16 +140,20 @@ brings this table up to date, with 366.7 Mpixel/s measured and a latency of
        needs thousands of hold buffers at the channel mouths.
      - Macro clock pins about 50 ps early, soft blockage in the channels,
        remaining hold buffers budgeted.
-     - Clock tree run (offset and buffer count), not done yet, and hold at FF
-       in sign-off
+     - Clock tree run cts-1: macro clocks 29 to 51 ps ahead of the flop mean at
+       SS, and 3,697 hold cells against the 300 budgeted (4,810 on the final
+       database). Sign-off run signoff-1
+       misses hold at FF by 59.6 ps at the statistics RAMs, whose taps the ECO
+       round moved (see the runs eco-1 and signoff-1). Open.
    * - R14
      - medium
      - The SRAM Liberty charges 1.35 pJ per clock edge, and a grid sized on the
        fixed macro power alone reads 4 to 5.7% drop.
      - A clock gate on each macro enabled by its chip enable, and the grid
        sized on our own estimate including the Liberty energy.
-     - The power estimate in the plan. Sign-off power and IR on the workload
-       activity have not been run yet.
+     - Sign-off run signoff-1 on the workload activity: 38.66 mW at TT, 19.5 mW
+       of it in the SRAMs, and a static drop of 1.43% on VDD and 1.20% on VSS
+       against 3%.
    * - R15
      - medium
      - About 25 gate levels per stage fill the SS cycle and leave nothing for

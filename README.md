@@ -20,7 +20,10 @@ and `doc/design_review.rst` (review findings and the tests that cover them).
 ## Targets and results
 
 Each figure names the run that made it, and `runs/runs.csv` gives each run's RTL commit. The bench,
-mutant, coverage and layout figures are from the RTL of commit dd0c786. The block is not signed off.
+mutant, coverage and layout figures are from the RTL of commit dd0c786, and the layout and sign-off
+figures from the flow scripts of commit 715f56b (runs eco-1 and signoff-1, recorded in
+`runs/signoff.csv`). The block is not signed off: the last sign-off run ended in SIGNOFF FAIL, on
+timing, clock and slew items and on pending rows that no longer matched (see Open).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,13 +36,17 @@ mutant, coverage and layout figures are from the RTL of commit dd0c786. The bloc
 | setup slack at placement, SS, 5% OCV, 30 ps uncertainty | no worse than -45 ps (trial bar) | -0.97 ps, one endpoint | place-4 |
 | setup and hold slack at global route, both corners | 0 | 0.00 ps setup, +3.96 ps hold (estimates) | groute-1 |
 | setup and hold slack after detailed routing, own extraction, before the ECO round | 0 | -31.08 ps setup, -22.39 ps hold | route-1 |
-| setup and hold slack in sign-off, every mode and corner | 0 | not run | |
-| insertion delay at SS, clk / through the divider | 350 / 420 ps | 426 / 369 ps (missed on clk) | cts-1, clock report |
-| hold cells (R13) | 300 budgeted | 3,697 | cts-1, clock report |
-| SLVT share | at most 25% | 0.34% of cells | cts-1, vt-share |
-| static IR drop | 3% per rail | not run | |
+| setup and hold slack after the ECO round, own extraction | 0 | -96.91 ps setup, -59.89 ps hold | eco-1 |
+| setup and hold slack in sign-off, every mode and corner | 0 | func: -109.8 ps setup at SS, -59.6 ps hold at FF; shift: -142.0 ps output setup at SS | signoff-1 |
+| gate-level simulation, equivalence, LVS, routing, DRC | pass | pass (DRC on the 111 of 551 windows that the command draws) | signoff-1 |
+| port register skew on `clk`, clock slew | 45.5 ps, 60 ps | 109.2 ps at SS, 134.2 ps at TT | signoff-1 |
+| power at TT on the workload | | 38.66 mW | signoff-1 |
+| insertion delay at SS, clk / through the divider | 350 / 420 ps | 546 / 347 ps on the final database (missed on clk; 426 / 369 ps at the tree step, cts-1) | signoff-1, clock report |
+| hold cells (R13) | 300 budgeted | 4,810 on the final database (3,697 at the tree step) | signoff-1, clock report |
+| SLVT share | at most 25% | 0.88% of all cells, fillers included | signoff-1, vt-share |
+| static IR drop | 3% per rail | 1.43% on VDD, 1.20% on VSS | signoff-1 |
 | outline | 1.5:1 at 54% utilization | 1.5:1 at 54% at floorplan | check-floorplan |
-| routing layers | M2 to M7, nothing above M7 | routed on M2 to M7 with no router marker; 0 GDS shapes above M7 | route-1, check-gds-layers |
+| routing layers | M2 to M7, nothing above M7 | routed on M2 to M7 with no router marker; 0 GDS shapes above M7 in 40.4 M | eco-1, signoff-1, check-gds-layers |
 
 ## Tools and commands
 
@@ -62,7 +69,7 @@ through placement, `signoff run --early` on the placed database, and the floorpl
 | `make floorplan pdn place` | floorplan, power grid, scan swap, global placement, chain stitch, repair and detailed placement |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets, in both modes |
 | `make picture` | `runs/layout_placed.png` |
-| `make cts groute route eco final gds` | clock tree with the SRAM and divider taps, global route with repair, detailed route on M2 to M7, one ECO round on extracted parasitics, fill and the final database, GDS through KLayout |
+| `make cts groute route eco final gds` | clock tree with the SRAM and divider taps and the scan chains restitched by clock arrival, global route with repair, detailed route on M2 to M7, one ECO round on extracted parasitics that routes every net again, fill and the final database, GDS through KLayout |
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, netlists, SPEF, Liberty for SS, TT and FF (each from a session with that corner alone, without the port driving cell), SDC for both modes |
 | `make scan-shift` | shifts a random pattern through all 16 chains of the laid-out netlist in Icarus |
 | `make own-checks` | GDS layers (nothing above M7), SLVT share, clock report (insertion, SRAM clock lead, hold cells) |
@@ -80,22 +87,39 @@ through placement, `signoff run --early` on the placed database, and the floorpl
   99.6% branch coverage (coverage runs in CI).
 - Reduced-stack kit set-up, constraints for the `func` and `shift` modes, own synthesis, floorplan,
   power grid, scan swap and stitching into 16 chains, placement with repair at both corners.
-- Clock tree with the SRAM clocks tapped ahead of the flops and the divider tapped to the `clk`
-  mean (run cts-1), global route without overflow and with timing met on estimates (run groute-1).
-- Scripts for detailed routing, the ECO round, fill, GDS, the hand-off views and the own checks
-  (scan shift through every chain, GDS layers, SLVT share, clock report), each seen to fail on a bad
-  input.
+- The whole flow through make: clock tree (cts-1), global route without overflow (groute-1),
+  detailed route (route-1), an ECO round that routes again to no router marker (eco-1), fill, GDS
+  with nothing above M7, and the hand-off views (40 view checks pass).
+- A first full sign-off run (signoff-1): the gate-level simulation of all twelve runs on both
+  netlists, equivalence, routing, DRC on the drawn windows, LVS by tracing, grid, IR drop
+  (1.43%), power and placement pass. Of the own scripts, the scan shift through all 16 chains of
+  the final netlist, the four-state run, the floorplan check, the GDS layers, the SLVT share and
+  the feed points pass; the clock report fails and stands in `signoff/pending`. The configuration entries that `structure` and `crossings`
+  missed were added, and those two checks pass when run alone on the same database.
+- Own scripts for the scan shift through every chain, GDS layers, SLVT share and clock report,
+  each seen to fail on a bad input.
 
 ## Open
 
 The open sign-off items are listed in `signoff/pending`. In short:
 
-- Detailed routing finished with no router marker (run route-1), at -31 ps setup and -22 ps hold
-  on our own extraction. The ECO round, the final database through make, the hand-off views and
-  the full sign-off run have not run on it yet.
-- The `clk` insertion delay is 426 ps at SS against 350 ps, and hold repair needs about 3,700 delay
-  cells against the 300 budgeted (run cts-1). The ungated tree is too deep, and the scan chains are
-  stitched by placement without regard to clock branches.
+- Timing after the ECO round (signoff-1): func setup -109.8 ps at SS on six endpoints, from
+  `pix_in_sof` through a hold cell of the tree step that now drives a longer wire; hold -59.6 ps at
+  FF on 401 endpoints, led by the statistics RAM write data; shift output setup -142.0 ps from
+  `axi_rst_n` to `s_axi_awready`. The ECO round made timing worse than route-1: it repaired on
+  the old routing's parasitics and then routed every net again, and the statistics RAM clock taps
+  that it moved (the tree step had put them below the solver's record clock gate) ended on long
+  wires. A second round with incremental routing has not been made to work (run eco-1).
+- Clocks: three port registers of `clk` sit 109.2 ps from the port mean at SS (limit 45.5 ps),
+  14 clock pins see 134.2 ps of slew at TT (limit 60 ps), and 49 data pins exceed the 0.32 ns
+  slew limit.
+- The `clk` insertion delay (546 ps at SS) and the hold cells (4,810) on the final database. The trial tree
+  of run cts-2 (SLVT tree, a buffer at the pin, gates driving their branches, chains restitched by
+  clock arrival) brought the latest insertion to 343.2 ps at SS on placement parasitics and the
+  hold cells to 2,614, but broke the SRAM clock lead. It has not been routed.
+- The sign-off run ended in SIGNOFF FAIL, partly on pending rows written before any final database
+  existed; those rows are gone, and a full run with the new list has not been made. DRC covers
+  the 111 windows that the command draws, and one set of extraction rules serves SS and FF.
 - The cell count is above the 49,000 estimate (see the plan's Sizes section).
 - Two mutants survive the bench. Neither changes any port in any bench run, checked by hashing every
   port in every cycle on the mutated netlist: the former's result valid losing its reset (the core
@@ -103,5 +127,5 @@ The open sign-off items are listed in `signoff/pending`. In short:
   step writing intermediate values (the last write, which is the one used, is right).
 - The bench cannot see from the ports whether the configuration copy is blocked while `axi_rst_n`
   is being synchronized; that part rests on the RTL structure.
-- The bench's twelve runs take about 33 to 40 s, close to the sign-off command's 40 s limit on a
-  loaded machine.
+- The bench's twelve runs take 33 to 48 s, over the sign-off command's 40 s guide on a loaded
+  machine (48 s in signoff-1).
