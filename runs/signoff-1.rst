@@ -59,3 +59,13 @@ What is open
 
 Not run here: DRC on the remaining 440 windows (the command draws 111), and timing with
 corner-specific extraction rules (one rule set serves SS and FF).
+
+Own scripts
+-----------
+
+``make signoff-own`` on the same database: the four-state run, the scan shift through all 16
+chains of the final netlist (1,672 shift cycles, 686 s), the floorplan check, the GDS layers
+(40,376,219 shapes, 0 above M7), the SLVT share (0.88% of all cells) and the feed points pass.
+The clock report fails: the latest ``clk`` register sees 546.2 ps at SS, 448.2 ps at TT and
+394.6 ps at FF against 350 ps, the SRAM clocks range from 38.7 ps after to 48.2 ps ahead of the
+mean at SS, and the database holds 4,810 hold cells.
