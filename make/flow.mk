@@ -46,7 +46,7 @@ $(eval $(call content_stamp,floorplan,flow/config.mk $(SCRIPTS)/floorplan.tcl $(
 $(eval $(call content_stamp,pdn,$(SCRIPTS)/pdn.tcl))
 $(eval $(call content_stamp,place,flow/config.mk $(SDC_FILES) $(SCRIPTS)/timing_setup.tcl $(SCRIPTS)/scan_swap.py \
   $(SCRIPTS)/global_place.tcl $(SCRIPTS)/stitch_chains.py $(SCRIPTS)/place.tcl))
-$(eval $(call content_stamp,cts,$(SCRIPTS)/cts.tcl $(SCRIPTS)/restitch_chains.tcl $(SCRIPTS)/timing_setup.tcl $(SDC_FILES)))
+$(eval $(call content_stamp,cts,$(SCRIPTS)/cts.tcl $(SCRIPTS)/timing_setup.tcl $(SDC_FILES)))
 $(eval $(call content_stamp,groute,$(SCRIPTS)/global_route.tcl))
 $(eval $(call content_stamp,route,$(SCRIPTS)/detail_route.tcl))
 $(eval $(call content_stamp,eco,$(SCRIPTS)/eco.tcl))
