@@ -1,7 +1,7 @@
 Clock tree trial cts-2
 ======================
 
-The tree step of ``flow/scripts/cts.tcl`` as it stands after this trial, run on the
+The tree step of ``flow/scripts/cts_trial.tcl`` (then ``cts.tcl``) as it stood after this trial, run on the
 placed database of place-5 (RTL of dd0c786) in a build folder of its own, at two threads.
 It was taken through the tree and its repair only. Routing, extraction and sign-off have
 not run on it, so the figures below are on placement parasitics.

@@ -12,3 +12,4 @@ groute-1,dd0c786,global route,0.00,0.00,3.96,0,not routed,29940,"no overflow on 
 route-1,dd0c786,detailed route,-31.08,-277.46,-22.39,0,0 router markers,29940,"64 min on 10 threads; own extraction, no ECO round; GDS has 0 shapes above M7"
 eco-1,dd0c786,ECO and detailed route,-96.91,-398.46,-59.89,,0 router markers,29952,"every signal net routed again (67 min, 10 threads); statistics RAM clock gates moved off the solver's record gate; own extraction"
 signoff-1,dd0c786,sign-off,-109.8,,-59.6,,0 deck markers in 111 of 551 windows,29952,"signoff run on eco-1: func setup at SS, hold at FF; shift output setup -142.0 ps; gatesim, equiv, LVS, routing, IR (1.43%) pass; 38.7 mW"
+signoff-2,dd0c786,sign-off,-109.8,,-59.6,,0 deck markers in the windows drawn,29952,"make signoff on eco-1 with the new configuration and pending list: SIGNOFF OPEN (slack, clocks, electrical), 26 checks pass; own scripts pass but the clock report (pending); 83 min on 10 jobs"

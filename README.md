@@ -21,9 +21,10 @@ and `doc/design_review.rst` (review findings and the tests that cover them).
 
 Each figure names the run that made it, and `runs/runs.csv` gives each run's RTL commit. The bench,
 mutant, coverage and layout figures are from the RTL of commit dd0c786, and the layout and sign-off
-figures from the flow scripts of commit 715f56b (runs eco-1 and signoff-1, recorded in
-`runs/signoff.csv`). The block is not signed off: the last sign-off run ended in SIGNOFF FAIL, on
-timing, clock and slew items and on pending rows that no longer matched (see Open).
+figures from the flow scripts of commit 715f56b (runs eco-1, signoff-1 and signoff-2; the figures
+of signoff-1 are recorded in `runs/signoff.csv`, and signoff-2 gave the same). The block is not
+signed off: the last sign-off run (signoff-2) ended in SIGNOFF OPEN, with slack, clocks and
+electrical open and listed in `signoff/pending` (see Open).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,8 +38,9 @@ timing, clock and slew items and on pending rows that no longer matched (see Ope
 | setup and hold slack at global route, both corners | 0 | 0.00 ps setup, +3.96 ps hold (estimates) | groute-1 |
 | setup and hold slack after detailed routing, own extraction, before the ECO round | 0 | -31.08 ps setup, -22.39 ps hold | route-1 |
 | setup and hold slack after the ECO round, own extraction | 0 | -96.91 ps setup, -59.89 ps hold | eco-1 |
-| setup and hold slack in sign-off, every mode and corner | 0 | func: -109.8 ps setup at SS, -59.6 ps hold at FF; shift: -142.0 ps output setup at SS | signoff-1 |
-| gate-level simulation, equivalence, LVS, routing, DRC | pass | pass (DRC on the 111 of 551 windows that the command draws) | signoff-1 |
+| setup and hold slack in sign-off, every mode and corner | 0 | func: -109.8 ps setup at SS, -59.6 ps hold at FF; shift: -142.0 ps output setup at SS | signoff-1, signoff-2 |
+| gate-level simulation, equivalence, LVS, routing, DRC | pass | pass (DRC on the 111 of 551 windows that the command draws) | signoff-1, signoff-2 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, slack, clocks and electrical open | signoff-2 |
 | port register skew on `clk`, clock slew | 45.5 ps, 60 ps | 109.2 ps at SS, 134.2 ps at TT | signoff-1 |
 | power at TT on the workload | | 38.66 mW | signoff-1 |
 | insertion delay at SS, clk / through the divider | 350 / 420 ps | 546 / 347 ps on the final database (missed on clk; 426 / 369 ps at the tree step, cts-1) | signoff-1, clock report |
@@ -69,7 +71,7 @@ through placement, `signoff run --early` on the placed database, and the floorpl
 | `make floorplan pdn place` | floorplan, power grid, scan swap, global placement, chain stitch, repair and detailed placement |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets, in both modes |
 | `make picture` | `runs/layout_placed.png` |
-| `make cts groute route eco final gds` | clock tree with the SRAM and divider taps and the scan chains restitched by clock arrival, global route with repair, detailed route on M2 to M7, one ECO round on extracted parasitics that routes every net again, fill and the final database, GDS through KLayout |
+| `make cts groute route eco final gds` | clock tree with the SRAM and divider taps (`flow/scripts/cts.tcl`, run cts-1; the unrouted trial step of run cts-2 is kept as `flow/scripts/cts_trial.tcl`), global route with repair, detailed route on M2 to M7, one ECO round on extracted parasitics that routes every net again, fill and the final database, GDS through KLayout |
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, netlists, SPEF, Liberty for SS, TT and FF (each from a session with that corner alone, without the port driving cell), SDC for both modes |
 | `make scan-shift` | shifts a random pattern through all 16 chains of the laid-out netlist in Icarus |
 | `make own-checks` | GDS layers (nothing above M7), SLVT share, clock report (insertion, SRAM clock lead, hold cells) |
@@ -94,8 +96,10 @@ through placement, `signoff run --early` on the placed database, and the floorpl
   netlists, equivalence, routing, DRC on the drawn windows, LVS by tracing, grid, IR drop
   (1.43%), power and placement pass. Of the own scripts, the scan shift through all 16 chains of
   the final netlist, the four-state run, the floorplan check, the GDS layers, the SLVT share and
-  the feed points pass; the clock report fails and stands in `signoff/pending`. The configuration entries that `structure` and `crossings`
-  missed were added, and those two checks pass when run alone on the same database.
+  the feed points pass; the clock report fails and stands in `signoff/pending`. With configuration
+  entries for the ignored AXI inputs, the constant response bits and the reset synchronizers, and
+  the stale pending rows removed, `make signoff` (signoff-2) reaches SIGNOFF OPEN: 26 checks pass,
+  and slack, clocks and electrical are open, each with its figure in `signoff/pending`.
 - Own scripts for the scan shift through every chain, GDS layers, SLVT share and clock report,
   each seen to fail on a bad input.
 
@@ -116,10 +120,10 @@ The open sign-off items are listed in `signoff/pending`. In short:
 - The `clk` insertion delay (546 ps at SS) and the hold cells (4,810) on the final database. The trial tree
   of run cts-2 (SLVT tree, a buffer at the pin, gates driving their branches, chains restitched by
   clock arrival) brought the latest insertion to 343.2 ps at SS on placement parasitics and the
-  hold cells to 2,614, but broke the SRAM clock lead. It has not been routed.
-- The sign-off run ended in SIGNOFF FAIL, partly on pending rows written before any final database
-  existed; those rows are gone, and a full run with the new list has not been made. DRC covers
-  the 111 windows that the command draws, and one set of extraction rules serves SS and FF.
+  hold cells to 2,614, but broke the SRAM clock lead. It has not been routed, and the flow's tree
+  step is still that of cts-1.
+- DRC covers the 111 windows that the command draws, and one set of extraction rules serves SS and
+  FF.
 - The cell count is above the 49,000 estimate (see the plan's Sizes section).
 - Two mutants survive the bench. Neither changes any port in any bench run, checked by hashing every
   port in every cycle on the mutated netlist: the former's result valid losing its reset (the core
