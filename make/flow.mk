@@ -13,7 +13,9 @@ KIT_DIR := $(BUILD)/kit
 FLOW_DIR := $(BUILD)/flow
 STAMP_DIR := $(FLOW_DIR)/stamps
 SCRIPTS := flow/scripts
-SDC_FILES := flow/sdc/arjuno_spe_func.sdc flow/sdc/arjuno_spe_shift.sdc flow/sdc/arjuno_spe_common.sdc
+# The flow stages read the functional constraints (which source the common file). The shift
+# constraints serve sign-off, the floorplan check and the views, which read them directly.
+SDC_FILES := flow/sdc/arjuno_spe_func.sdc flow/sdc/arjuno_spe_common.sdc
 
 export KIT_DIR
 export OUT_DIR := $(FLOW_DIR)

@@ -13,3 +13,4 @@ route-1,dd0c786,detailed route,-31.08,-277.46,-22.39,0,0 router markers,29940,"6
 eco-1,dd0c786,ECO and detailed route,-96.91,-398.46,-59.89,,0 router markers,29952,"every signal net routed again (67 min, 10 threads); statistics RAM clock gates moved off the solver's record gate; own extraction"
 signoff-1,dd0c786,sign-off,-109.8,,-59.6,,0 deck markers in 111 of 551 windows,29952,"signoff run on eco-1: func setup at SS, hold at FF; shift output setup -142.0 ps; gatesim, equiv, LVS, routing, IR (1.43%) pass; 38.7 mW"
 signoff-2,dd0c786,sign-off,-109.8,,-59.6,,0 deck markers in the windows drawn,29952,"make signoff on eco-1 with the new configuration and pending list: SIGNOFF OPEN (slack, clocks, electrical), 26 checks pass; own scripts pass but the clock report (pending); 83 min on 10 jobs"
+slack-1,dd0c786,sign-off slack only,-109.8,,-59.6,,,29952,"signoff run --only slack on eco-1 with axi_rst_n timed from the ideal clock edge in the shift constraints: shift output setup +180.1 ps at SS (signoff-2: -142.0); other slack figures as signoff-2"

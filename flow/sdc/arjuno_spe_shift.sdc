@@ -40,8 +40,11 @@ set_output_delay -min 0 {*}$shift_clock $held_outputs
 # handshake outputs low, so it keeps the functional mode's 500 ps bound on the wire and
 # gates, with hold left out; the zero input delay only keeps check_setup clean. OpenSTA
 # counts an output delay into a max delay that ends at the port, hence 4,500 ps there.
+# As in the functional mode, the input delay is taken against the ideal clock edge: one
+# against the mean arrival added the tree's latency (322 ps at SS in run signoff-2) to the
+# paths that -ignore_clock_latency keeps to the 500 ps of wire and gates.
 set axi_reset [get_ports axi_rst_n]
-set_input_delay 0 {*}$shift_clock $axi_reset
+set_input_delay 0 -clock clk $axi_reset
 set_max_delay 500 -ignore_clock_latency -from $axi_reset
 set_max_delay 4500 -ignore_clock_latency -from $axi_reset -to $held_outputs
 set_false_path -hold -from $axi_reset
