@@ -251,6 +251,21 @@ set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 $root_buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core yMax] - 2 * $row_height}]
 $root_buffer setPlacementStatus PLACED
+# The new net carries the root wire, so it takes the root's non-default rule.
+set root_rule [$port_net getNonDefaultRule]
+if {$root_rule eq "NULL"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+      set root_rule [$net getNonDefaultRule]
+      break
+    }
+  }
+}
+if {$root_rule eq "NULL"} {
+  error "no non-default rule found on the clock root"
+}
+$root_net setNonDefaultRule $root_rule
+puts "clk_pin_root takes rule [$root_rule getName]"
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports {test_mode scan_en}]
@@ -390,23 +405,45 @@ proc mean_arrival {clock_name} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-foreach gate $sram_gates {
-  set gate_delay($gate) 55.0
+# A tap's wire to the gate changes the gate's own delay, so a model of the gate's delay swings
+# between a near, late net and a far, early one. Each gate therefore tries the six nets that a
+# 55 ps gate model ranks best, measures the macro clock pin on each, and keeps the closest.
+proc ranked_taps {gate target count} {
+  global tap_candidates dbu
+  lassign [$gate getLocation] gate_x gate_y
+  set ranked {}
+  foreach candidate $tap_candidates {
+    lassign $candidate net pin location
+    lassign $location x y
+    set arrival [get_property $pin arrival_max_rise]
+    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+    lappend ranked [list [expr {abs($arrival - $target) + 0.15 * $distance}] $net]
+  }
+  return [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]]
 }
-# The delay is taken from the tap buffer's output, so that it includes the wire to the gate.
-for {set round 0} {$round < 3} {incr round} {
-  foreach gate $sram_gates {
-    set tap_pin($gate) [tap_gate $gate [expr {$macro_target - $gate_delay($gate)}]]
+foreach gate $sram_gates {
+  set name [$gate getName]
+  set clock_input [$gate findITerm CLK]
+  set best_net {}
+  set best_error 1e30
+  foreach ranked [ranked_taps $gate [expr {$macro_target - 55.0}] 6] {
+    set net [lindex $ranked 1]
+    if {[$clock_input getNet] ne "NULL"} {
+      $clock_input disconnect
+    }
+    $clock_input connect $net
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $name/GCLK] arrival_max_rise]
+    if {abs($arrival - $macro_target) < $best_error} {
+      set best_error [expr {abs($arrival - $macro_target)}]
+      set best_net $net
+    }
   }
+  $clock_input disconnect
+  $clock_input connect $best_net
   estimate_parasitics -placement
-  foreach gate $sram_gates {
-    set name [$gate getName]
-    set input_arrival [get_property $tap_pin($gate) arrival_max_rise]
-    set output_arrival [get_property [get_pins $name/GCLK] arrival_max_rise]
-    set gate_delay($gate) [expr {$output_arrival - $input_arrival}]
-    puts [format "round %d: %s on %s, macro clock at %.1f ps (gate %.1f ps)" $round $name \
-      [[[$gate findITerm CLK] getNet] getName] $output_arrival $gate_delay($gate)]
-  }
+  puts [format "%s on %s, macro clock at %.1f ps (target %.1f ps)" $name [$best_net getName] \
+    [get_property [get_pins $name/GCLK] arrival_max_rise] $macro_target]
 }
 
 # divider tap
@@ -426,6 +463,29 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts [format "clk_axi registers at %.1f ps on %s" [mean_arrival clk_axi] \
   [[[$divider_gate findITerm CLK] getNet] getName]]
+
+
+# Leaf buffers whose registers all moved elsewhere are removed.
+set empty_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set out [[$inst findITerm Y] getNet]
+  if {$out eq "NULL"} {
+    odb::dbInst_destroy $inst
+    incr empty_buffers
+    continue
+  }
+  set loads 0
+  foreach iterm [$out getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads == 0 && [llength [$out getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    incr empty_buffers
+  }
+}
+puts "clock buffers without loads removed: $empty_buffers"
 
 source [file join [file dirname [info script]] restitch_chains.tcl]
 

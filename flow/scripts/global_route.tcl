@@ -38,6 +38,21 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
 
+# second round
+# The repair sees its new and resized nets on estimates until the incremental route gives them
+# routes of their own. In run groute-2 that route turned a repaired -6.8 ps into -43.3 ps of
+# setup (a buffer's detoured net, 46 fF) and +3.2 ps into -25.4 ps of hold, and left 113 pins
+# over the slew limit, so the repair runs once more on the routed estimates.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_2.rpt
+
 # antennas
 # The kit's technology LEF carries no antenna rules, so this only reports; it stays in the
 # stage so that a kit with rules is repaired here.

@@ -109,8 +109,8 @@ The open sign-off items are listed in `signoff/pending`. In short:
 
 - Timing after the ECO round (signoff-1): func setup -109.8 ps at SS on six endpoints, from
   `pix_in_sof` through a hold cell of the tree step that now drives a longer wire; hold -59.6 ps at
-  FF on 401 endpoints, led by the statistics RAM write data; shift output setup -142.0 ps from
-  `axi_rst_n` to `s_axi_awready`. The ECO round made timing worse than route-1: it repaired on
+  FF on 401 endpoints, led by the statistics RAM write data. Shift output setup (-142.0 ps from
+  `axi_rst_n` to `s_axi_awready`) is +180.1 ps with the corrected shift constraints (run slack-1). The ECO round made timing worse than route-1: it repaired on
   the old routing's parasitics and then routed every net again, and the statistics RAM clock taps
   that it moved (the tree step had put them below the solver's record clock gate) ended on long
   wires. A second round with incremental routing has not been made to work (run eco-1).
@@ -124,6 +124,16 @@ The open sign-off items are listed in `signoff/pending`. In short:
   step is still that of cts-1.
 - DRC covers the 111 windows that the command draws, and one set of extraction rules serves SS and
   FF.
+- Trial cts-3 (`flow/scripts/cts_trial.tcl`: SRAM taps chosen by measuring six candidate nets
+  each, the root rule on the pin net, empty leaf buffers removed) with the second repair round now
+  in `flow/scripts/global_route.tcl`, run in a build folder of its own on the place-5 database:
+  at global route -5.43 ps setup and +5.01 ps hold (-43.25 / -25.44 ps without the second round),
+  `clk` latest insertion 358.5 ps at SS (mean 294.8), SRAM lead -6.0 to 53.8 ps, 3,140 hold
+  cells. Clock gate pins on long tap wires see up to 160 ps of slew at SS. Not routed; the
+  flow's tree step is still cts-1.
+- An ECO retry that removed only the 199 touched nets' wires on route-1 climbed again to 2.6 M
+  violations in the first routing pass and stopped on DRT-1231 at an unchanged SE pin; the ECO
+  session's global route wrote guides for every net (970,045), the likely cause, not verified.
 - The cell count is above the 49,000 estimate (see the plan's Sizes section).
 - Two mutants survive the bench. Neither changes any port in any bench run, checked by hashing every
   port in every cycle on the mutated netlist: the former's result valid losing its reset (the core
