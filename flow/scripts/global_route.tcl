@@ -18,16 +18,34 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.20
 
+# first route
+# In resistance-aware mode the router weighs each layer's resistance when it assigns layers.
+# On the groute-6 tree the default mode took the parent net of four u_interp/lower_clock
+# leaves 158 um round the congested M4 channel above the matrix RAMs (pin box 64 um), and the
+# latest clk sink reached 375 ps on these estimates; with the flag it was 322 ps, and the
+# setup slack before repair -25 ps against -77 ps. Every call sets the mode afresh, so the
+# incremental routes name it too.
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
+global_route -resistance_aware -congestion_iterations 50 \
+  -congestion_report_file $report_dir/congestion.rpt -verbose
 write_db $out_dir/6_1_groute_initial.odb
 
 # repair on global-route parasitics
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
+# With global-route parasitics loaded, every cell that the resizer adds or resizes routes its
+# nets again and recounts the overflow of the whole grid. Hold repair on about 3,600 endpoints
+# then had not finished its first pass after 40 minutes (groute-6). So the routed parasitics
+# are written out and read back as SPEF over placement estimates: unchanged nets keep their
+# routed figures, and the nets that the repair changes are estimated until the incremental
+# route gives them routes. The incremental route has to be open before the first change, or
+# the new nets get no route.
+proc load_route_parasitics {name} {
+  set spef $::out_dir/$name.spef
+  estimate_parasitics -global_routing -spef_file $spef
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
+}
 
 # Margins from the correlation of groute-1 (0.00 ps setup, +3.96 ps hold at 5 ps margins on
 # these estimates) with route-1 on extracted parasitics (-31.1 ps and -22.4 ps): setup loses
@@ -35,29 +53,23 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 # and the ECO stage takes the rest on extracted figures.
 set setup_margin 20
 set hold_margin 15
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 20
-set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
 
-# second round
-# The repair sees its new and resized nets on estimates until the incremental route gives them
-# routes of their own. In run groute-2 that route turned a repaired -6.8 ps into -43.3 ps of
-# setup (a buffer's detoured net, 46 fF) and +3.2 ps into -25.4 ps of hold, and left 113 pins
-# over the slew limit, so the repair runs once more on the routed estimates.
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 20
-set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_2.rpt
+# The second round sees the first round's new and resized nets on their own routes. In run
+# groute-2 that route turned a repaired -6.8 ps into -43.3 ps of setup (a buffer's detoured
+# net, 46 fF) and +3.2 ps into -25.4 ps of hold, and left 113 pins over the slew limit.
+foreach round {1 2} {
+  load_route_parasitics 6_1_groute_repair$round
+  report_worst_slack -max
+  report_worst_slack -min
+  global_route -resistance_aware -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 20
+  set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+  detailed_placement
+  global_route -resistance_aware -end_incremental -congestion_report_file $report_dir/congestion_repair$round.rpt
+}
 
 # antennas
 # The kit's technology LEF carries no antenna rules, so this only reports; it stays in the
