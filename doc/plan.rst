@@ -1000,12 +1000,19 @@ are tapped earlier on the ungated tree, SRAM and divider taps longer than 25 um
 get a buffer at the tap point, registers on port paths move toward their mean
 arrival, and the scan chains are restitched by arrival. The step ends with a
 structure check that fails when a macro is clocked through any gate but its own.
-The constraints hold clock slew to 60 ps at every corner. On the first global
-route the mean ``clk`` arrival is 295 ps and the latest 402 ps at SS, so the
-350 ps limit is still missed by one interpolator leaf. Hold repair left to global
-route alone did not finish within an hour, so the tree step still repairs hold
-and leaves 3,118 hold cells on the placement estimate. The budget of 300 hold
-cells stands until a routed database of this tree gives a measured count.
+The constraints hold clock slew to 60 ps at every corner. Global route runs in
+resistance-aware mode, which weighs each layer's resistance in the layer choice.
+In the default mode one interpolator clock net took a 158 um detour round the
+congested channel above the matrix RAMs, and the latest ``clk`` register reached
+375 ps on the global-route estimate. Repair at global route reads the routed
+parasitics back as SPEF over placement estimates, because on the live estimate
+every inserted cell routes its nets again and hold repair did not finish. After
+the two repair rounds (run groute-8) the mean ``clk`` arrival is 270 ps and the
+latest 326 ps at SS on the estimate, and the block holds 6,646 hold cells, 3,100
+of them from the tree step. The SRAM taps miss their 50 ps lead: the tap search
+lands 28 to 61 ps after its target, and on groute-8 nine of the eleven macro
+clocks lead the register mean by less than 15 ps. The budget of 300 hold cells
+stands until a routed database of this tree gives a measured count.
 
 LVT is the main flavour (flops, most logic). SLVT is used on the clock tree, on
 critical paths, and on at most 25% of the cells.

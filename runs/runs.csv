@@ -18,3 +18,7 @@ cts-4,dd0c786,clock tree and global route,-100.33,-5290.63,-91.92,0,not routed,,
 cts-5,dd0c786,clock tree and global route,-92.57,-6183.09,-80.73,0,not routed,,"setup repair at 20 ps margin reached +9.3 ps, hold repair (6,079 endpoints, -71.1 ps) unfinished after an hour; cts-4 with a leaf cap on port register moves, first global route before repair (estimates): clk mean 294.9 ps, latest 401.5 ps at SS, p99 346.9 ps, clk_axi mean 284.5 ps, 6 register clock pins over 60 ps (worst 80.3 ps), SRAM lead 3.9 to 53.7 ps; structure check 0 faults"
 place-6,dd0c786,placement,-0.97,-0.97,-8.87,,not routed,29016,"make place at 6fe7440 with the clock slew limit in the constraints: the same result as place-4 (the limit acts only once clocks propagate); 57% utilization"
 cts-5r,dd0c786,clock tree repair,-6.61,,5.00,,not routed,,"the tree step's repair section (setup at 5 ps, hold at 5 ps margin, HB cells allowed) rerun on the cts-5 tree database: 12 min at 4 threads, 3,118 hold cells; restored in the tree step after hold repair at global route alone did not finish"
+cts-6,dd0c786,clock tree,-18.37,-26.72,-11.77,,not routed,29830,"make cts at 79dd91d (8 threads, 30 min): tree check 0 faults, 3,100 HB hold cells; SRAM taps 28 to 61 ps after their target on the step's own estimate; first global route before repair: clk mean 292.6 ps, latest 375.0 ps at SS, setup -76.7 ps, hold -24.3 ps (record runs/groute-8.rst)"
+groute-6,dd0c786,global route,,,,0,not routed,,"repair on live global-route parasitics: hold repair still in its first pass after about 40 minutes (every buffer reroutes and recounts the grid); stopped"
+groute-7,dd0c786,global route,-50.97,-1110.42,-9.65,0,not routed,30268,"repair on global-route parasitics read back as SPEF over placement estimates, two rounds, default router (38 min, 8 threads)"
+groute-8,dd0c786,global route,3.42,0.00,15.05,0,not routed,30213,"groute-7 with the resistance-aware router (44 min, 14 threads): clk mean 269.8 ps, latest 325.8 ps at SS on the estimate; SRAM clock lead -0.3 to +61.1 ps; 6,646 HB hold cells; 4 clock pins over 60 ps (worst 90.9 ps)"

@@ -23,7 +23,8 @@ Each figure names the run that made it, and `runs/runs.csv` gives each run's RTL
 mutant, coverage and layout figures are from the RTL of commit dd0c786, and the layout and sign-off
 figures from the flow scripts of commit 715f56b (runs eco-1, signoff-1 and signoff-2; the figures
 of signoff-1 are recorded in `runs/signoff.csv`, and signoff-2 gave the same). The figures
-of the current tree step (cts-5, first global route) are from the flow scripts of commit 5e42c7d. The block is not
+of the current tree and global route (cts-6, groute-8) are from the flow scripts of commit e5226cf,
+on global-route estimates, and that database has not been routed in detail yet. The block is not
 signed off: the last sign-off run (signoff-2) ended in SIGNOFF OPEN, with slack, clocks and
 electrical open and listed in `signoff/pending` (see Open).
 
@@ -36,16 +37,16 @@ electrical open and listed in `signoff/pending` (see Open).
 | coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | sign-off coverage check |
 | cells | about 49,000 (ceiling 98,000) | 88,381 flat, 94,192 by unit | first-synthesis |
 | setup slack at placement, SS, 5% OCV, 30 ps uncertainty | no worse than -45 ps (trial bar) | -0.97 ps, one endpoint | place-4 |
-| setup and hold slack at global route, both corners | 0 | 0.00 ps setup, +3.96 ps hold (estimates) | groute-1 |
+| setup and hold slack at global route, both corners | 0 | +3.42 ps setup, +15.05 ps hold (estimates, current flow); 0.00 ps and +3.96 ps on the cts-1 tree | groute-8; groute-1 |
 | setup and hold slack after detailed routing, own extraction, before the ECO round | 0 | -31.08 ps setup, -22.39 ps hold | route-1 |
 | setup and hold slack after the ECO round, own extraction | 0 | -96.91 ps setup, -59.89 ps hold | eco-1 |
 | setup and hold slack in sign-off, every mode and corner | 0 | func: -109.8 ps setup at SS, -59.6 ps hold at FF; shift: -142.0 ps output setup at SS | signoff-1, signoff-2 |
 | gate-level simulation, equivalence, LVS, routing, DRC | pass | pass (DRC on the 111 of 551 windows that the command draws) | signoff-1, signoff-2 |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, slack, clocks and electrical open | signoff-2 |
-| port register skew on `clk`, clock slew | 45.5 ps, 60 ps | 109.2 ps at SS, 134.2 ps at TT (cts-1 tree); 6 register clock pins over 60 ps at SS, worst 80.3 ps, on the first global route of the current tree step (estimate) | signoff-1; cts-5 |
+| port register skew on `clk`, clock slew | 45.5 ps, 60 ps | 109.2 ps at SS, 134.2 ps at TT (cts-1 tree); 4 clock pins over 60 ps at SS, worst 90.9 ps at a clock gate, on the global route of the current flow (estimate) | signoff-1; groute-8 |
 | power at TT on the workload | | 38.66 mW | signoff-1 |
-| insertion delay at SS, clk / through the divider | 350 / 420 ps | 546 / 347 ps on the final database of the cts-1 tree (missed on clk); 401.5 / 314.0 ps latest on the first global route of the current tree step (estimate) | signoff-1, clock report; cts-5 |
-| hold cells (R13) | 300 budgeted | 4,810 on the final database (3,697 at the tree step) | signoff-1, clock report |
+| insertion delay at SS, clk / through the divider | 350 / 420 ps | 546 / 347 ps on the final database of the cts-1 tree (missed on clk); 325.8 / 297.1 ps latest on the global route of the current flow (estimate) | signoff-1, clock report; groute-8 |
+| hold cells (R13) | 300 budgeted | 4,810 on the final database (3,697 at the tree step); 6,646 at global route of the current flow (3,100 at its tree step) | signoff-1, clock report; groute-8 |
 | SLVT share | at most 25% of logic cells | 0.89% of 95,905 logic cells (fill and tap cells left out), 0.72% by area | vt-share on the eco-1 final database |
 | static IR drop | 3% per rail | 1.43% on VDD, 1.20% on VSS | signoff-1 |
 | outline | 1.5:1 at 54% utilization | 1.5:1 at 54% at floorplan | check-floorplan |
@@ -64,6 +65,7 @@ design, bench, mutants and coverage, synthesis and the flow through placement, `
 --early` on the placed database, and the floorplan check. The functional checks run beside the
 flow. Measured on 7 of the 15 cores under load, this took 2,782 s against 3,966 s one after
 another, and global placement alone took 1,812 s of it (1,081 s in its first timing-driven pass).
+CI on the machine at the landing of commit 1fc70f7 took 2,412 s.
 
 | command | what it does |
 |---|---|
@@ -131,22 +133,28 @@ The open sign-off items are listed in `signoff/pending`. In short:
   14 clock pins see 134.2 ps of slew at TT (limit 60 ps), and 49 data pins exceed the 0.32 ns
   slew limit.
 - The `clk` insertion delay (546 ps at SS) and the hold cells (4,810) on the final database of
-  the cts-1 tree. The tree step is now rewritten (runs cts-4 and cts-5): root at the pin, trunk
+  the cts-1 tree. The tree step is now rewritten (runs cts-4 to cts-6): root at the pin, trunk
   levels on the double-spacing rule, 12-sink leaves, buffered SRAM and divider taps, port
-  registers moved toward their mean, a clock slew of 60 ps in the constraints, and a structure
-  check at exit that fails when a macro is clocked through another gate (seen on route-1). On its
-  first global route `clk` has a mean of 294.9 ps and a latest register at 401.5 ps at SS, over
-  the 350 ps limit, in one leaf of the interpolator's lower clock whose input wire takes 114 ps.
-  The SRAM clocks lead the mean by 4 to 54 ps against the plan's 50. The new tree has not been
-  routed, so its estimate has not been held against extraction, and the global-route repair
-  margins (20 ps setup, 15 ps hold) come from the groute-1 and route-1 correlation of the old
-  tree. Hold repaired at global route alone met about 6,100 endpoints (worst -71.1 ps at FF on
-  cts-5) and had not finished after 35 and 60 minutes, so the tree step repairs hold again
-  (12 minutes, 3,118 hold cells against the plan's 300, run cts-5r).
+  registers moved toward their mean, a clock slew of 60 ps in the constraints, hold repair, and a
+  structure check at exit that fails when a macro is clocked through another gate (seen on
+  route-1). Global route now repairs on its own parasitics read back as SPEF (hold repair on the
+  live estimates had not finished its first pass in 40 minutes, groute-6) and routes in
+  resistance-aware mode, which removed a 158 um detour of an interpolator clock net. On that
+  global route (groute-8) `clk` has a mean of 269.8 ps and a latest register at 325.8 ps at SS,
+  setup is +3.42 ps and hold +15.05 ps. These are estimates: the database has not been routed in
+  detail, so the margins (20 ps setup, 15 ps hold, from the groute-1 and route-1 correlation of
+  the old tree) have not been checked against extraction on it (`runs/groute-8.rst`).
+- The SRAM clocks lead the register mean by -0.3 to +61.1 ps on groute-8 (nine of eleven under
+  15 ps) against the plan's 50 ps, because the tree step's tap search misses its targets by 28 to
+  61 ps on its own estimate. The hold cells (6,646 at global route, 3,100 of them from the tree
+  step) are far over the plan's 300. The budget is not corrected yet, since no routed count of
+  this tree exists.
+- The ECO stage (`flow/scripts/eco.tcl`) is rewritten: repair on extracted parasitics with the
+  clock network untouched, only new and resized cells legalized, and every wire routed again from
+  the kept guides. Routing only the changed nets stopped on DRT-1231 at scan-enable pins whose
+  wires the route stage had split on gcell lines. The rewritten stage has not been run to the
+  end: on route-1 its full reroute passed 40% of the first pass without DRT-1231.
 - Global placement takes about 30 minutes of CI, mostly in its first timing-driven pass.
-- An ECO retry that removed only the 199 touched nets' wires on route-1 climbed again to 2.6 M
-  violations in the first routing pass and stopped on DRT-1231 at an unchanged SE pin; the ECO
-  session's global route wrote guides for every net (970,045), the likely cause, not verified.
 - Release 1.0 has not been made: no `make signoff` has run on the current flow scripts, and the
   block is not signed off.
 - The cell count is above the 49,000 estimate (see the plan's Sizes section).
