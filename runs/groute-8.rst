@@ -1,9 +1,9 @@
-Global route on the rewritten tree (cts-6, groute-6 to groute-8)
-===============================================================
+Global and detailed route on the rewritten tree (cts-6, groute-6 to groute-8, route-2)
+=====================================================================================
 
 The tree step with its hold repair restored (``flow/scripts/cts.tcl`` of 79dd91d) was run by
 ``make cts`` in the build folder at eight threads (run cts-6), and the global route stage after
-it three times (groute-6 to groute-8). The global route figures are estimates from the global
+it three times (groute-6 to groute-8), then the detail route stage on groute-8 (route-2). The global route figures are estimates from the global
 routes (``estimate_parasitics -global_routing``), at SS for setup and clock arrival and at FF
 for hold. Clock statistics come from the routes stored in ``6_1_groute_initial.odb``, before
 any repair.
@@ -158,8 +158,47 @@ moves, SRAM taps modelled with their wire and judged at the macro clock pin) rea
 latest with the flag on its first global route, but left two statistics RAMs only 2 to 4 ps ahead
 of the mean and one gate clock pin at 104 ps of slew. It is not in the flow.
 
+Detailed route (route-2)
+------------------------
+
+``make route`` on groute-8 at 14 threads took 62 minutes (peak 45.2 GB) and ended with no router
+violation (38,073 after the first pass, 6,338 after the second). Our own extraction of
+``6_2_route.odb`` (rules of the kit, one session) read in a separate timing session, functional
+and shift paths together::
+
+   RT slow setup -64.65 (TNS -952.9) hold 23.21 (TNS 0.0)
+   RT fast setup 193.66 (TNS 0.0) hold -2.57 (TNS -2.6)
+   RT setup violating endpoints 60, hold 1, slew pins 68
+   RT clk n=13135 mean=267.2 max=320.6 (u_solver/record_high[208]_reg/CLK) p99=316.2
+   RT clk_axi n=255 mean=261.4 max=296.2 (u_axi_regs/write_window_data[4]_reg/CLK)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - groute-8 (estimate)
+     - route-2 (extracted)
+   * - setup at SS (ps)
+     - +3.42
+     - -64.65
+   * - hold at FF (ps)
+     - +15.05
+     - -2.57
+   * - clk mean / latest at SS (ps)
+     - 269.8 / 325.8
+     - 267.2 / 320.6
+   * - clk_axi latest (ps)
+     - 297.1
+     - 296.2
+
+The clock figures hold from the estimate to extraction, and the latest ``clk`` register is
+29 ps inside the 350 ps limit. Setup loses 68 ps, against 31 ps on the cts-1 tree. The worst path
+is a clock gate enable, ``u_interp/prep_step[2]_reg`` to ``u_interp/g_fill[5].u_part_gate``,
+whose gate is clocked early in the tree. The ECO stage was not run on route-2.
+
 Not checked
 -----------
 
-Nothing of cts-6 was routed in detail by this record. The correlation of the SPEF view with
-extraction, and the effect of the resistance-aware layer choice on detailed routing, are open.
+Which part of the 68 ps setup loss comes from the SPEF view's optimism, from the repaired nets'
+routes and from the detailed routes' layers was not analysed. No sign-off run was made on this
+database.

@@ -22,3 +22,4 @@ cts-6,dd0c786,clock tree,-18.37,-26.72,-11.77,,not routed,29830,"make cts at 79d
 groute-6,dd0c786,global route,,,,0,not routed,,"repair on live global-route parasitics: hold repair still in its first pass after about 40 minutes (every buffer reroutes and recounts the grid); stopped"
 groute-7,dd0c786,global route,-50.97,-1110.42,-9.65,0,not routed,30268,"repair on global-route parasitics read back as SPEF over placement estimates, two rounds, default router (38 min, 8 threads)"
 groute-8,dd0c786,global route,3.42,0.00,15.05,0,not routed,30213,"groute-7 with the resistance-aware router (44 min, 14 threads): clk mean 269.8 ps, latest 325.8 ps at SS on the estimate; SRAM clock lead -0.3 to +61.1 ps; 6,646 HB hold cells; 4 clock pins over 60 ps (worst 90.9 ps)"
+route-2,dd0c786,detailed route,-64.65,-952.9,-2.57,0,0 router violations,30213,"make route on groute-8 (14 threads, 62 min, peak 45.2 GB); own extraction: clk mean 267.2 ps, latest 320.6 ps at SS; 60 setup endpoints (worst a clock gate enable in u_interp), 1 hold endpoint, 68 slew pins; no ECO"

@@ -24,7 +24,7 @@ mutant, coverage and layout figures are from the RTL of commit dd0c786, and the 
 figures from the flow scripts of commit 715f56b (runs eco-1, signoff-1 and signoff-2; the figures
 of signoff-1 are recorded in `runs/signoff.csv`, and signoff-2 gave the same). The figures
 of the current tree and global route (cts-6, groute-8) are from the flow scripts of commit e5226cf,
-on global-route estimates, and that database has not been routed in detail yet. The block is not
+on global-route estimates, and its detailed route (route-2) on our extraction before any ECO. The block is not
 signed off: the last sign-off run (signoff-2) ended in SIGNOFF OPEN, with slack, clocks and
 electrical open and listed in `signoff/pending` (see Open).
 
@@ -38,14 +38,14 @@ electrical open and listed in `signoff/pending` (see Open).
 | cells | about 49,000 (ceiling 98,000) | 88,381 flat, 94,192 by unit | first-synthesis |
 | setup slack at placement, SS, 5% OCV, 30 ps uncertainty | no worse than -45 ps (trial bar) | -0.97 ps, one endpoint | place-4 |
 | setup and hold slack at global route, both corners | 0 | +3.42 ps setup, +15.05 ps hold (estimates, current flow); 0.00 ps and +3.96 ps on the cts-1 tree | groute-8; groute-1 |
-| setup and hold slack after detailed routing, own extraction, before the ECO round | 0 | -31.08 ps setup, -22.39 ps hold | route-1 |
+| setup and hold slack after detailed routing, own extraction, before the ECO round | 0 | -64.65 ps setup at SS (60 endpoints), -2.57 ps hold at FF (current flow); -31.08 ps and -22.39 ps on the cts-1 tree | route-2; route-1 |
 | setup and hold slack after the ECO round, own extraction | 0 | -96.91 ps setup, -59.89 ps hold | eco-1 |
 | setup and hold slack in sign-off, every mode and corner | 0 | func: -109.8 ps setup at SS, -59.6 ps hold at FF; shift: -142.0 ps output setup at SS | signoff-1, signoff-2 |
 | gate-level simulation, equivalence, LVS, routing, DRC | pass | pass (DRC on the 111 of 551 windows that the command draws) | signoff-1, signoff-2 |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, slack, clocks and electrical open | signoff-2 |
 | port register skew on `clk`, clock slew | 45.5 ps, 60 ps | 109.2 ps at SS, 134.2 ps at TT (cts-1 tree); 4 clock pins over 60 ps at SS, worst 90.9 ps at a clock gate, on the global route of the current flow (estimate) | signoff-1; groute-8 |
 | power at TT on the workload | | 38.66 mW | signoff-1 |
-| insertion delay at SS, clk / through the divider | 350 / 420 ps | 546 / 347 ps on the final database of the cts-1 tree (missed on clk); 325.8 / 297.1 ps latest on the global route of the current flow (estimate) | signoff-1, clock report; groute-8 |
+| insertion delay at SS, clk / through the divider | 350 / 420 ps | 546 / 347 ps on the final database of the cts-1 tree (missed on clk); 320.6 / 296.2 ps latest on the detailed route of the current flow, own extraction (325.8 / 297.1 ps on its global-route estimate) | signoff-1, clock report; route-2, groute-8 |
 | hold cells (R13) | 300 budgeted | 4,810 on the final database (3,697 at the tree step); 6,646 at global route of the current flow (3,100 at its tree step) | signoff-1, clock report; groute-8 |
 | SLVT share | at most 25% of logic cells | 0.89% of 95,905 logic cells (fill and tap cells left out), 0.72% by area | vt-share on the eco-1 final database |
 | static IR drop | 3% per rail | 1.43% on VDD, 1.20% on VSS | signoff-1 |
@@ -141,9 +141,11 @@ The open sign-off items are listed in `signoff/pending`. In short:
   live estimates had not finished its first pass in 40 minutes, groute-6) and routes in
   resistance-aware mode, which removed a 158 um detour of an interpolator clock net. On that
   global route (groute-8) `clk` has a mean of 269.8 ps and a latest register at 325.8 ps at SS,
-  setup is +3.42 ps and hold +15.05 ps. These are estimates: the database has not been routed in
-  detail, so the margins (20 ps setup, 15 ps hold, from the groute-1 and route-1 correlation of
-  the old tree) have not been checked against extraction on it (`runs/groute-8.rst`).
+  setup is +3.42 ps and hold +15.05 ps on the estimate. Routed in detail (route-2, no router
+  violation) and extracted, the clock holds (latest 320.6 ps at SS) but setup is -64.65 ps on 60
+  endpoints (worst a clock gate enable in the interpolator) and hold -2.57 ps on one, so setup
+  loses 68 ps from the estimate against 31 ps on the old tree, and the 20 ps margin does not
+  cover it. The ECO stage has not been run on route-2 (`runs/groute-8.rst`).
 - The SRAM clocks lead the register mean by -0.3 to +61.1 ps on groute-8 (nine of eleven under
   15 ps) against the plan's 50 ps, because the tree step's tap search misses its targets by 28 to
   61 ps on its own estimate. The hold cells (6,646 at global route, 3,100 of them from the tree
