@@ -1012,7 +1012,8 @@ latest 326 ps at SS on the estimate, and the block holds 6,646 hold cells, 3,100
 of them from the tree step. The SRAM taps miss their 50 ps lead: the tap search
 lands 28 to 61 ps after its target, and on groute-8 nine of the eleven macro
 clocks lead the register mean by less than 15 ps. The budget of 300 hold cells
-stands until a routed database of this tree gives a measured count.
+stands until the final database of this tree gives a measured count (the routed
+route-2 holds the same 6,646, before any ECO).
 
 LVT is the main flavour (flops, most logic). SLVT is used on the clock tree, on
 critical paths, and on at most 25% of the cells.
