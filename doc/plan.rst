@@ -1033,10 +1033,11 @@ skew between chain neighbours would bring the count down.
 
 LVT is the main flavour (flops, most logic). SLVT is used on the clock tree, on
 critical paths, on the drivers of the few routed nets over the slew limit, and
-on at most 25% of the cells. The ECO stage on the routed block makes its setup
-and slew repairs by swapping LVT cells to SLVT only: the two flavours of every
-cell have the same size and pins, so the routed wires stay as they are (run
-eco-4).
+on at most 25% of the cells. RVT is used only by the ECO stage, on the few hold
+paths that are still short on the routed block. That stage makes every repair by
+swapping flavours (LVT to SLVT for setup and slew, LVT to RVT for hold): the
+three flavours of every cell have the same size and pins, so the routed wires
+stay as they are (runs eco-4 and eco-6).
 
 
 Stage budget

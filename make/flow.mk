@@ -51,7 +51,8 @@ $(eval $(call content_stamp,place,flow/config.mk $(SDC_FILES) $(SCRIPTS)/timing_
 $(eval $(call content_stamp,cts,$(SCRIPTS)/cts.tcl $(SCRIPTS)/restitch_chains.tcl $(SCRIPTS)/check_tree.tcl $(SCRIPTS)/timing_setup.tcl $(SDC_FILES)))
 $(eval $(call content_stamp,groute,$(SCRIPTS)/global_route.tcl))
 $(eval $(call content_stamp,route,$(SCRIPTS)/detail_route.tcl))
-$(eval $(call content_stamp,eco,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_vt.tcl))
+$(eval $(call content_stamp,eco,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_vt.tcl $(SCRIPTS)/vt_cells.tcl \
+  $(SCRIPTS)/eco_shift_hold.tcl $(SCRIPTS)/setup_kit.py flow/sdc/arjuno_spe_shift.sdc))
 $(eval $(call content_stamp,final,$(SCRIPTS)/finish.tcl))
 $(eval $(call content_stamp,gds,$(SCRIPTS)/gds.py))
 

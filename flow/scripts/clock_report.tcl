@@ -19,7 +19,8 @@ set status [catch {
   # one corner
   suppress_message STA 1212
   define_corners $corner
-  foreach lib [concat [set kit_libs_$corner] [set kit_macro_libs_$corner]] {
+  source $::env(KIT_DIR)/kit_rvt.tcl
+  foreach lib [concat [set kit_libs_$corner] [set kit_rvt_libs_$corner] [set kit_macro_libs_$corner]] {
     read_liberty -corner $corner $lib
   }
   if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {

@@ -1,70 +1,37 @@
 # Threshold-voltage ECO on the routed database, sourced by eco.tcl after the extraction
 #
-# The LVT and SLVT views of every ASAP7 cell have the same size and the same pin shapes; their
-# abstracts differ only in the name of the implant layer. A swap between the two flavours
+# The RVT, LVT and SLVT views of every ASAP7 cell have the same size and the same pin shapes;
+# their abstracts differ only in the name of the implant layer. A swap between flavours
 # therefore leaves every wire valid, and the extracted parasitics of the routed database stay
 # those of the swapped one. The resizer's own swap (repair_timing) removed the detailed wires of
 # about 300 nets round the swapped cells in a trial on route-2, so the swaps here are made by
 # dbInst swapMaster, which keeps them, and timed on the extracted parasitics read before.
 #
 # Setup: every LVT cell on the data part of a path that misses the setup margin goes to SLVT,
-# pass after pass. Hold: on a path that misses hold, SLVT cells go back to LVT while the worst
-# setup slack stays at the margin. Slew: the driver of a pin over its slew limit goes to SLVT
-# while hold stays met. Only LVT and SLVT are loaded, so a hold path built of LVT cells alone
-# has no slower flavour to take.
+# pass after pass. Hold: on a path that misses the hold margin, SLVT cells go back to LVT and
+# then LVT cells (hold buffers included) go to RVT, while the worst setup slack stays at the
+# margin. Shift-mode hold is timed in a session of its own (eco_shift_hold.tcl), since this
+# OpenSTA crashes when a second mode is read; its RVT candidates come back here and are kept
+# only where the functional setup stays at the margin. Slew: the driver of a pin over its slew
+# limit goes to SLVT while hold stays met.
 
+# Our extraction read hold 3.8 ps more optimistic than the sign-off's on the one endpoint that
+# both saw failing (eco-4 against slack-2), so hold is fixed to 5 ps.
 set vt_setup_margin 2.0
-set vt_hold_margin 0.0
+set vt_hold_margin 5.0
 set vt_max_passes 40
+set vt_shift_rounds 3
 
-proc vt_flavour {master_name} {
-  if {[regexp {_ASAP7_75t_(L|SL)$} $master_name - flavour]} {
-    return $flavour
+# RVT views, for hold only
+source $::env(KIT_DIR)/kit_rvt.tcl
+read_lef $kit_rvt_cell_lef
+foreach corner {slow fast} {
+  foreach lib [set kit_rvt_libs_$corner] {
+    read_liberty -corner $corner $lib
   }
-  return ""
 }
 
-# Cells that must keep their master: the clock network (buffers and gates), hold cells, the
-# macros and the physical-only cells, and anything without both flavours.
-proc vt_swappable {inst} {
-  if {[dict exists $::vt_fixed [$inst getName]]} {
-    return 0
-  }
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
-    return 0
-  }
-  return [expr {![regexp {^(ICG|HB|TAPCELL|FILLER|DECAP)} [$master getName]]
-    && [vt_flavour [$master getName]] ne ""}]
-}
-
-proc vt_swap {inst flavour} {
-  set name [[$inst getMaster] getName]
-  regsub {_ASAP7_75t_(L|SL)$} $name "_ASAP7_75t_$flavour" target
-  set master [[ord::get_db] findMaster $target]
-  if {$master eq "NULL"} {
-    return 0
-  }
-  if {![$inst swapMaster $master]} {
-    error "VT ECO: swap of [$inst getName] to $target failed"
-  }
-  return 1
-}
-
-# the instances of the output pins on the data part of a path (launch register included)
-proc vt_path_insts {path_end} {
-  set insts {}
-  foreach pin [[$path_end path] pins] {
-    if {[get_property $pin direction] ne "output"} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {$inst ne "NULL" && $inst ne ""} {
-      lappend insts $inst
-    }
-  }
-  return $insts
-}
+source [file join [file dirname [info script]] vt_cells.tcl]
 
 proc nets_without_wire {} {
   set count 0
@@ -132,6 +99,69 @@ foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_cou
 puts [format "VT ECO hold: %d cells to LVT, worst hold %.2f ps" $hold_reverted \
   [sta::worst_slack -min -corner fast]]
 
+# hold, LVT to RVT
+set hold_to_rvt 0
+set failing {}
+foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max $vt_hold_margin] {
+  lappend failing [get_full_name [[$path_end path] pin]] [vt_hold_candidates $path_end]
+}
+foreach {endpoint insts} $failing {
+  foreach inst $insts {
+    if {[endpoint_hold $endpoint fast] >= $vt_hold_margin} {
+      break
+    }
+    if {[vt_hold_swap $inst $endpoint fast $setup_floor]} {
+      dict set vt_swaps [$inst getName] R
+      incr hold_to_rvt
+    }
+  }
+}
+puts [format "VT ECO hold: %d cells to RVT, worst hold %.2f ps" $hold_to_rvt \
+  [sta::worst_slack -min -corner fast]]
+
+# shift-mode hold, in rounds of a separate session on the database as it stands; a listed
+# cell goes to RVT where the functional setup and hold stay at their floors
+proc vt_to_rvt {inst hold_floor} {
+  if {![vt_swappable $inst 1] || [vt_flavour [[$inst getMaster] getName]] ne "L"} {
+    return 0
+  }
+  vt_swap $inst R
+  if {[sta::worst_slack -max -corner slow] < $::setup_floor
+      || [sta::worst_slack -min -corner fast] < $hold_floor} {
+    vt_swap $inst L
+    return 0
+  }
+  dict set ::vt_swaps [$inst getName] R
+  return 1
+}
+
+set shift_list $out_dir/eco_shift_rvt.txt
+for {set round 1} {$round <= $vt_shift_rounds} {incr round} {
+  write_db $out_dir/eco_shift.odb
+  file delete $shift_list
+  puts [exec env ECO_SHIFT_ODB=$out_dir/eco_shift.odb ECO_SHIFT_SPEF=$out_dir/6_2_route.spef \
+    ECO_SHIFT_LIST=$shift_list ECO_SHIFT_MARGIN=$vt_hold_margin ECO_SHIFT_WORK=$out_dir/eco_shift \
+    [info nameofexecutable] -no_splash -threads 1 -exit \
+    [file join [file dirname [info script]] eco_shift_hold.tcl] 2>@1]
+  set stream [open $shift_list]
+  set names [split [string trim [read $stream]] "\n"]
+  close $stream
+  set kept 0
+  set hold_floor [expr {min($vt_hold_margin, [sta::worst_slack -min -corner fast])}]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      incr kept [vt_to_rvt $inst $hold_floor]
+    }
+  }
+  puts "VT ECO shift hold round $round: [llength $names] cells listed, $kept to RVT"
+  if {$kept == 0} {
+    break
+  }
+}
+file delete -force $out_dir/eco_shift.odb $out_dir/eco_shift
+
 # slew
 set report $report_dir/eco_slew.txt
 report_check_types -max_slew -violators > $report
@@ -169,16 +199,21 @@ puts "VT ECO slew: $slew_swaps drivers to SLVT"
 set stream [open $report_dir/eco_vt_swaps.txt w]
 set to_slvt 0
 set to_lvt 0
+set to_rvt 0
 dict for {name flavour} $vt_swaps {
   set master [[[$block findInst $name] getMaster] getName]
   if {[vt_flavour $master] ne $flavour} {
     continue
   }
   puts $stream "$name $master"
-  if {$flavour eq "SL"} {incr to_slvt} else {incr to_lvt}
+  switch $flavour {
+    SL {incr to_slvt}
+    L {incr to_lvt}
+    R {incr to_rvt}
+  }
 }
 close $stream
-puts "VT ECO: $to_slvt cells LVT to SLVT, $to_lvt SLVT to LVT (net of reverted swaps)"
+puts "VT ECO: $to_slvt cells to SLVT, $to_lvt SLVT to LVT, $to_rvt LVT to RVT (net of reverted swaps)"
 
 if {[nets_without_wire] != $vt_unwired_before} {
   error "VT ECO: nets without a wire went from $vt_unwired_before to [nets_without_wire]"

@@ -18,6 +18,12 @@ write_verilog $out_dir/final.v
 
 # final timing
 source [file join [file dirname [info script]] timing_setup.tcl]
+source $::env(KIT_DIR)/kit_rvt.tcl
+foreach corner {slow fast} {
+  foreach lib [set kit_rvt_libs_$corner] {
+    read_liberty -corner $corner $lib
+  }
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]

@@ -15,7 +15,7 @@ args = parser.parse_args()
 with open(args.kit) as handle:
     kit = json.load(handle)
 platform = kit["platform"]
-cell_gds = [f"{platform}/gds/asap7sc7p5t_28_{tag}_220121a.gds" for tag in ["L", "SL"]]
+cell_gds = [f"{platform}/gds/asap7sc7p5t_28_{tag}_220121a.gds" for tag in ["R", "L", "SL"]]
 
 # DEF reader
 # The technology's layer map and reader options come from the platform's .lyt; the LEF list is
@@ -24,7 +24,7 @@ cell_gds = [f"{platform}/gds/asap7sc7p5t_28_{tag}_220121a.gds" for tag in ["L", 
 technology = db.Technology()
 technology.load(f"{platform}/KLayout/asap7.lyt")
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [kit["tech_lef"]] + kit["cell_lefs"] + kit["macro_lefs"]
+options.lefdef_config.lef_files = [kit["tech_lef"]] + kit["cell_lefs"] + [kit["rvt_cell_lef"]] + kit["macro_lefs"]
 options.lefdef_config.read_lef_with_def = False
 
 # Placement blockages and regions steer the placer only, and the layer map has no layer for

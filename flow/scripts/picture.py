@@ -38,7 +38,7 @@ def main():
     kit = json.load(open(args.kit))
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
-    config.lef_files = [kit["tech_lef"]] + kit["cell_lefs"] + kit["macro_lefs"]
+    config.lef_files = [kit["tech_lef"]] + kit["cell_lefs"] + [kit["rvt_cell_lef"]] + kit["macro_lefs"]
     config.read_lef_with_def = False
     config.produce_cell_outlines = not args.routed
     config.special_routing_suffix = ".SUPPLY"

@@ -14,6 +14,12 @@ CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 MACROS = ["fakeram_256x128", "fakeram7_64x256"]
 
 
+def write_text(path, text):
+    # Unchanged files keep their date, so that make does not redo synthesis for a new kit entry.
+    if not path.exists() or path.read_text() != text:
+        path.write_text(text)
+
+
 def split_lef(text):
     """Yield (kind, name, block text) for each top-level LEF statement group."""
     pattern = re.compile(r"^(LAYER|VIA|VIARULE)\s+(\S+).*?^END\s+\2\s*$", re.M | re.S)
@@ -45,7 +51,7 @@ def write_tech_lef(platform, kit):
     for layer in REMOVED_LAYERS:
         if re.search(rf"\bLAYER\s+{layer}\s*;", text):
             raise SystemExit(f"setup_kit: {layer} still referenced in the technology LEF")
-    (kit / "tech.lef").write_text(text)
+    write_text(kit / "tech.lef", text)
     return dropped
 
 
@@ -79,7 +85,7 @@ def write_rcx_rules(platform, kit):
             skip = False
         if not skip:
             out.append(line)
-    (kit / "rcx.rules").write_text("\n".join(out) + "\n")
+    write_text(kit / "rcx.rules", "\n".join(out) + "\n")
 
 
 def write_rc(platform, kit):
@@ -95,7 +101,7 @@ def write_rc(platform, kit):
     # The kit's clock estimate (51 ohm/um) is the average of a stack with M8 and M9. Our trunk
     # runs on M5 and above, so we estimate clock wires with M5.
     rc.append("set_wire_rc -clock -layer M5")
-    (kit / "setrc.tcl").write_text("\n".join(rc) + "\n")
+    write_text(kit / "setrc.tcl", "\n".join(rc) + "\n")
 
 
 def write_layers(platform, kit):
@@ -106,10 +112,10 @@ def write_layers(platform, kit):
             continue
         if line.strip():
             tracks.append(line)
-    (kit / "tracks.tcl").write_text("\n".join(tracks) + "\n")
+    write_text(kit / "tracks.tcl", "\n".join(tracks) + "\n")
     signal = os.environ.get("ROUTING_LAYERS", "M2-M7")
     top = signal.split("-")[1]
-    (kit / "layers.tcl").write_text(f"set_routing_layers -signal {signal} -clock M4-{top}\n")
+    write_text(kit / "layers.tcl", f"set_routing_layers -signal {signal} -clock M4-{top}\n")
 
 
 def liberty_files(platform, kit, corner):
@@ -123,16 +129,34 @@ def liberty_files(platform, kit, corner):
             if len(found) != 1:
                 raise SystemExit(f"setup_kit: expected one {group} {vt} {corner} Liberty, found {found}")
             names.append(found[0])
+    return [copy_liberty(path, kit) for path in names]
+
+
+def copy_liberty(path, kit):
+    target = kit / "lib" / path.name.removesuffix(".gz")
+    if not target.exists():
+        if path.suffix == ".gz":
+            with gzip.open(path, "rb") as packed, open(target, "wb") as plain:
+                shutil.copyfileobj(packed, plain)
+        else:
+            shutil.copyfile(path, target)
+    return str(target)
+
+
+def rvt_liberty_files(platform, kit, lvt_files):
+    # RVT twins of the LVT views, for hold swaps after routing. The platform holds two RVT FF
+    # views of the simple gates, so each twin is taken by the date of its LVT file.
+    source = platform / "lib/NLDM"
     copies = []
-    for path in names:
-        target = kit / "lib" / path.name.removesuffix(".gz")
-        if not target.exists():
-            if path.suffix == ".gz":
-                with gzip.open(path, "rb") as packed, open(target, "wb") as plain:
-                    shutil.copyfileobj(packed, plain)
-            else:
-                shutil.copyfile(path, target)
-        copies.append(str(target))
+    for lvt in lvt_files:
+        name = Path(lvt).name
+        if "_LVT_" not in name:
+            continue
+        twin = name.replace("_LVT_", "_RVT_")
+        found = [path for path in (source / twin, source / f"{twin}.gz") if path.exists()]
+        if len(found) != 1:
+            raise SystemExit(f"setup_kit: expected one RVT twin of {name}, found {found}")
+        copies.append(copy_liberty(found[0], kit))
     return copies
 
 
@@ -144,7 +168,7 @@ def macro_liberty(platform, kit, role):
         text = (platform / f"lib/NLDM/{name}.lib").read_text()
         text = re.sub(rf"^library\s*\(\s*{name}\s*\)", f"library({name}_{role})", text, count=1, flags=re.M)
         target = kit / "lib" / f"{name}_{role}.lib"
-        target.write_text(text)
+        write_text(target, text)
         copies.append(str(target))
     return copies
 
@@ -172,6 +196,8 @@ def main():
     macro_lefs = [str(platform / f"lef/{name}.lef") for name in MACROS]
     macro_libs = {role: macro_liberty(platform, kit, role) for role in CORNERS}
     libs = {role: liberty_files(platform, kit, corner) for role, corner in CORNERS.items()}
+    rvt_cell_lef = str(platform / "lef/asap7sc7p5t_28_R_1x_220121a.lef")
+    rvt_libs = {role: rvt_liberty_files(platform, kit, files) for role, files in libs.items()}
 
     # Weak x1p and xp cells as the platform bars them, scan flops and clock gates (placed by us,
     # never by a mapper), DFFHQx4 (no scan twin), negative-edge flops and latches.
@@ -185,6 +211,8 @@ def main():
         "macro_libs": macro_libs,
         "macros": MACROS,
         "libs": libs,
+        "rvt_cell_lef": rvt_cell_lef,
+        "rvt_libs": rvt_libs,
         "dont_use": dont_use,
         "site": "asap7sc7p5t",
         "tap_cell": "TAPCELL_ASAP7_75t_L",
@@ -197,7 +225,7 @@ def main():
         "routing_layers": os.environ.get("ROUTING_LAYERS", "M2-M7").split("-"),
         "removed": sorted(dropped),
     }
-    (kit / "kit.json").write_text(json.dumps(kit_data, indent=2) + "\n")
+    write_text(kit / "kit.json", json.dumps(kit_data, indent=2) + "\n")
 
     tcl = [f"set kit_tech_lef {kit_data['tech_lef']}",
            f"set kit_cell_lefs {tcl_list(cell_lefs)}",
@@ -213,7 +241,14 @@ def main():
             f"set kit_tracks {kit_data['tracks']}",
             f"set kit_layers {kit_data['layers']}",
             f"set kit_rcx_rules {kit_data['rcx_rules']}"]
-    (kit / "kit.tcl").write_text("\n".join(tcl) + "\n")
+    write_text(kit / "kit.tcl", "\n".join(tcl) + "\n")
+
+    # The RVT views stay out of kit.tcl, which synthesis and placement read: only the stages
+    # after routing load them.
+    rvt = [f"set kit_rvt_cell_lef {rvt_cell_lef}"]
+    for role, files in rvt_libs.items():
+        rvt.append(f"set kit_rvt_libs_{role} {tcl_list(files)}")
+    write_text(kit / "kit_rvt.tcl", "\n".join(rvt) + "\n")
     print(f"setup_kit: wrote {kit}, removed {', '.join(sorted(dropped))}")
 
 

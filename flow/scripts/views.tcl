@@ -1,5 +1,6 @@
 # Hand-off views of the block, one view and one corner or mode a session
 source $::env(KIT_DIR)/kit.tcl
+source $::env(KIT_DIR)/kit_rvt.tcl
 set view $::env(VIEWS_VIEW)
 set out $::env(VIEWS_OUT)
 set routed [expr {!$::env(VIEWS_UNROUTED)}]
@@ -7,7 +8,7 @@ set spef $::env(VIEWS_SPEF)
 suppress_message STA 1212
 
 proc read_corner_libs {corner {scene ""}} {
-  foreach lib [concat [set ::kit_libs_$corner] [set ::kit_macro_libs_$corner]] {
+  foreach lib [concat [set ::kit_libs_$corner] [set ::kit_rvt_libs_$corner] [set ::kit_macro_libs_$corner]] {
     if {$scene eq ""} {
       read_liberty $lib
     } else {
