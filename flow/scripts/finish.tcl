@@ -6,9 +6,10 @@ file mkdir $report_dir
 read_db $out_dir/6_3_eco.odb
 
 # fill
-# Only the plain fillers, of both flavours, go in after routing: the decap cells carry M1 shapes that can break
-# spacing to the wires already drawn.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Only the plain fillers, of every flavour, go in after routing: the decap cells carry M1 shapes that can break
+# spacing to the wires already drawn. The filler next to a cell takes its implant.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
