@@ -12,9 +12,9 @@ Arjuno-SPE interface, and the design itself is in Arjuno-SPE design plan.
 The layout figures below come from run signoff-3 (``make signoff`` on the routed
 database of route-2, RTL of dd0c786), and each table names the run again. The
 block is not signed off: slack, port register skew, clock slew and data slew are
-still open. The ECO stage that follows route-2 now swaps cells between LVT and
-SLVT only (run eco-4); it leaves the clock network, the wires and the pins as
-they are, so the clock and pin figures below hold for it, and it meets setup in
+still open. The ECO stage that follows route-2 only swaps cells between threshold
+flavours (runs eco-4 and eco-6); it leaves the clock network, the wires and the
+pins as they are, so the clock and pin figures below hold for it, and it meets setup in
 every mode and corner (run slack-2). Figures that rest on
 the typical-only SRAM Liberty views are marked as estimates.
 

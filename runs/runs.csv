@@ -29,3 +29,6 @@ signoff-3,dd0c786,sign-off,-50.56,,-9.40,0,0 router violations,,"make signoff TH
 eco-4,dd0c786,eco,2.5,0.0,-2.6,0,not rerouted,30213,"threshold-voltage ECO (eco_vt.tcl of 6a0b7cd) on route-2 in a trial folder (4 threads, 13 min): 305 cells LVT to SLVT by swapMaster, wires kept; own extraction: 3 slew pins, SLVT 2.72% (record runs/eco-2.rst)"
 slack-2,dd0c786,sign-off,7.70,,-9.40,0,,,"signoff run --only slack,electrical,clocks on the final database of eco-4: setup met everywhere; hold -6.4 ps func FF (1 endpoint), -9.4 ps shift FF (21); 3 slew pins at SS; clocks as signoff-3"
 eco-5,dd0c786,eco,,,,0,DRT-1231 (stopped),,"trial: ECO_MODE=reroute ECO_REROUTE=changed ECO_ACCESS_CHECK=0 on eco-4 (6 threads): 38 changed nets (21 slew buffers, 1 hold buffer); DRT-1231 at a scan-enable pin of an untouched net in each of two attempts; stopped in the third"
+signoff-4,dd0c786,sign-off,7.70,,-9.40,0,0 router violations,,"make signoff THREADS=10 SIGNOFF_ARGS=--record at 04d722e (LVT/SLVT ECO on route-2, 305 swaps as eco-4): SIGNOFF OPEN, 25 checks pass; slack (hold only), clocks, electrical open; power 42.22 mW, IR 1.66% (record runs/signoff-4.rst)"
+eco-6,dd0c786,eco,2.5,0.0,7.3,0,not rerouted,,"LVT-to-RVT hold swaps added to the VT ECO (af2eb8f), make eco final gds views THREADS=4 in a copy of the build folder: 305 SLVT and 95 RVT swaps, wires kept; shift hold at FF -8.7 -> +1.7 ps on our extraction; RVT fillers added (71200c7) (record runs/eco-6.rst)"
+slack-3,dd0c786,sign-off,7.70,,0.96,0,,,"signoff run --only slack -j 4 on the final database of eco-6: every setup and hold item passes in both modes and at SS, TT and FF (hold +0.96 ps shift FF, +2.1 ps func FF); the stale slack pending row then failed, and was removed"

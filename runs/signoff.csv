@@ -10,8 +10,8 @@ arjuno_spe,exceptions,13
 arjuno_spe,hold_slack_ns,-0.009399
 arjuno_spe,max_delays_ns,8.27
 arjuno_spe,period_ns,0.909
-arjuno_spe,power_mw,42.205
-arjuno_spe,setup_slack_ns,-0.050559
+arjuno_spe,power_mw,42.2161
+arjuno_spe,setup_slack_ns,0.007697
 arjuno_spe,synth_cells,88383
 arjuno_spe,timed_endpoints,56106
 arjuno_spe,wire_length_um,829281

@@ -82,7 +82,7 @@ CI on the machine took 2,412 s at the landing of commit 1fc70f7 and 2,069 s at t
 | `make floorplan pdn place` | floorplan, power grid, scan swap, global placement, chain stitch, repair and detailed placement |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets, in both modes |
 | `make picture`, `make picture-routed` | `runs/layout_placed.png` from the placed database, `runs/layout_routed.png` from the final one |
-| `make cts groute route eco final gds` | clock tree with the SRAM and divider taps and its structure check (`flow/scripts/cts.tcl`, `flow/scripts/check_tree.tcl`, runs cts-4 and cts-5), global route with setup and hold repair, detailed route on M2 to M7, the ECO stage (by default LVT-to-SLVT swaps on the routed wires, timed on our extraction; `ECO_MODE=reroute` repairs with sizing and buffers and routes again), fill and the final database, GDS through KLayout |
+| `make cts groute route eco final gds` | clock tree with the SRAM and divider taps and its structure check (`flow/scripts/cts.tcl`, `flow/scripts/check_tree.tcl`, runs cts-4 and cts-5), global route with setup and hold repair, detailed route on M2 to M7, the ECO stage (by default threshold-voltage swaps on the routed wires, timed on our extraction: LVT to SLVT for setup and slew, LVT to RVT for hold in both modes; `ECO_MODE=reroute` repairs with sizing and buffers and routes again), fill and the final database, GDS through KLayout |
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, netlists, SPEF, Liberty for SS, TT and FF (each from a session with that corner alone, without the port driving cell), SDC for both modes |
 | `make scan-shift` | shifts a random pattern through all 16 chains of the laid-out netlist in Icarus |
 | `make own-checks` | GDS layers (nothing above M7), SLVT share, clock report (insertion, SRAM clock lead, hold cells) |
