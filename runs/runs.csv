@@ -32,3 +32,4 @@ eco-5,dd0c786,eco,,,,0,DRT-1231 (stopped),,"trial: ECO_MODE=reroute ECO_REROUTE=
 signoff-4,dd0c786,sign-off,7.70,,-9.40,0,0 router violations,,"make signoff THREADS=10 SIGNOFF_ARGS=--record at 04d722e (LVT/SLVT ECO on route-2, 305 swaps as eco-4): SIGNOFF OPEN, 25 checks pass; slack (hold only), clocks, electrical open; power 42.22 mW, IR 1.66% (record runs/signoff-4.rst)"
 eco-6,dd0c786,eco,2.5,0.0,7.3,0,not rerouted,,"LVT-to-RVT hold swaps added to the VT ECO (af2eb8f), make eco final gds views THREADS=4 in a copy of the build folder: 305 SLVT and 95 RVT swaps, wires kept; shift hold at FF -8.7 -> +1.7 ps on our extraction; RVT fillers added (71200c7) (record runs/eco-6.rst)"
 slack-3,dd0c786,sign-off,7.70,,0.96,0,,,"signoff run --only slack -j 4 on the final database of eco-6: every setup and hold item passes in both modes and at SS, TT and FF (hold +0.96 ps shift FF, +2.1 ps func FF); the stale slack pending row then failed, and was removed"
+signoff-5,dd0c786,sign-off,7.70,,0.96,0,0 router violations,,"make signoff THREADS=14 SIGNOFF_ARGS=--record at 3348320 (ECO of eco-6: 305 SLVT and 95 RVT swaps on route-2): SIGNOFF OPEN, 26 checks pass, slack passes for the first time; clocks and electrical open; power 42.22 mW, IR 1.66%; every own script passes (record runs/signoff-5.rst)"
