@@ -9,12 +9,12 @@ M7 power grid at its north and south edges. These notes give what the processor
 has to provide and what it may rely on. Port behaviour and registers are in
 Arjuno-SPE interface, and the design itself is in Arjuno-SPE design plan.
 
-The layout figures below come from run signoff-5 (``make signoff`` on the routed
-database of route-2 after the ECO stage, RTL of dd0c786), and each table names
-the run again. The ECO stage only swaps cells between threshold flavours (runs
-eco-4 and eco-6) and leaves the clock network, the wires and the pins as they
-are. The block is not signed off: port register skew, clock slew and data slew
-are still open. Figures that rest on the typical-only SRAM Liberty views are
+The layout figures below come from run release-1, the release run of release 1.0
+(``make signoff`` in a fresh clone of commit 25413c1 with no build folder, RTL of
+dd0c786), and each table names the run again. The ECO stage only swaps cells
+between threshold flavours and leaves the clock network, the wires and the pins
+as they are. Release 1.0 is not signed off: port register skew, clock slew and
+data slew are still open. Figures that rest on the typical-only SRAM Liberty views are
 marked as estimates.
 
 
@@ -23,7 +23,7 @@ Outline, layers and blockages
 
 The block uses M1 to M7 and the vias between them. The cost-reduced stack has
 no M8, M9, V7 or V8, and the block's GDS has no shape above M7 (own script
-check-gds-layers in run signoff-5: 0 of 40,808,692 shapes). Signals route on
+check-gds-layers in run release-1: 0 of 40,807,645 shapes). Signals route on
 M2 to M7.
 
 The abstract LEF obstructs the whole outline, from (0, 0) to (281.34, 189), on
@@ -39,7 +39,7 @@ Pins
 ====
 
 The pins are placed by ``flow/scripts/place_pins.py`` and read here from the
-final LEF of the route-2 database (401 pins, run signoff-5). Each signal pin is a 0.024 x 0.5 um
+final LEF of run release-1 (401 pins). Each signal pin is a 0.024 x 0.5 um
 rectangle on the die edge, on the routing track grid, at least 0.384 um from
 its neighbour. Positions are pin centres in um from the lower-left corner: y on
 the west and east edges, x on the north edge. Bus bit 0 sits at the lower
@@ -167,7 +167,7 @@ register clock pins with the 5% derates of the constraints (own script
 clock-report). The mean is the one that the sign-off command measures and that
 every port budget counts from (see Port budgets).
 
-.. list-table:: Insertion delay in ps, run signoff-5 (route-2 database after the ECO)
+.. list-table:: Insertion delay in ps, run release-1 (release 1.0, after the ECO)
    :header-rows: 1
    :widths: 34 12 12 12 30
 
@@ -177,34 +177,34 @@ every port budget counts from (see Port budgets).
      - FF
      - limit
    * - ``clk``, latest register
-     - 320.6
-     - 256.8
-     - 224.4
+     - 320.2
+     - 256.4
+     - 224.0
      - 350
    * - ``clk``, earliest register
-     - 174.3
-     - 141.0
+     - 174.1
+     - 140.8
      - 122.6
      -
    * - ``clk``, mean (port reference)
-     - 247.2
-     - 198.5
+     - 247.3
+     - 198.6
      - 173.9
      -
    * - ``clk``, port registers from the mean
-     - 48.6
-     - 38.6
-     - 33.5
+     - 48.3
+     - 38.2
+     - 33.2
      - 45.5, missed at SS on 3 of 355
    * - ``clk_axi``, latest register
      - 296.2
-     - 233.7
+     - 233.8
      - 200.8
      - 420
    * - ``clk_axi``, earliest register
-     - 189.1
-     - 151.2
-     - 131.5
+     - 189.2
+     - 151.3
+     - 131.6
      -
    * - ``clk_axi``, mean (port reference)
      - 242.6
@@ -212,16 +212,16 @@ every port budget counts from (see Port budgets).
      - 165.8
      -
    * - ``clk_axi``, port registers from the mean
-     - 38.7
-     - 29.3
-     - 24.4
+     - 38.6
+     - 29.1
+     - 24.3
      - 90.9
 
 The latest and earliest registers are from the own script clock-report, the
 means and the port register spread from the sign-off command's clocks check.
-The mean over all ``clk`` registers in the clock report is 267.3 ps at SS; the
+The mean over all ``clk`` registers in the clock report is 267.4 ps at SS; the
 port reference is the mean over the port registers alone. At SS three port
-registers (``u_solver/record_high[241]_reg`` and two more) sit up to 48.6 ps
+registers (``u_solver/record_high[241]_reg`` and two more) sit up to 48.3 ps
 from that mean, against 45.5 ps. One set of extraction rules serves SS and FF.
 On the cts-1 tree (run signoff-2) the latest ``clk`` register was at 546.2 ps.
 
@@ -291,9 +291,9 @@ synchronizer and to the handshake outputs that it forces low are bounded to
 ``BUFx4_ASAP7_75t_L`` and every output as loaded with 5 fF, in both modes. The
 processor's drivers and loads must be no weaker and no heavier.
 
-In run signoff-5 the budgets are met in setup and hold in both modes at every
+In run release-1 the budgets are met in setup and hold in both modes at every
 corner. The tightest is shift hold at FF on the AXI write inputs into
-``u_axi_regs`` (+1.0 ps on ``s_axi_awaddr[9]``), because the shift budget lets
+``u_axi_regs`` (+1.2 ps on ``s_axi_awaddr[9]``), because the shift budget lets
 an input change at 0 ns, so a tester must not drive those inputs earlier than
 the mean arrival.
 
@@ -424,7 +424,7 @@ ends, and the processor's drop up to the strap ends adds to it. So the
 processor must hold its own drop to the strap ends within what the chip's
 budget leaves after the block's 3%.
 
-.. list-table:: Power and static drop, run signoff-5, TT, workload run of the bench
+.. list-table:: Power and static drop, run release-1, TT, workload run of the bench
    :header-rows: 1
    :widths: 56 22 22
 
@@ -472,7 +472,7 @@ a session with that corner's libraries alone, and the SDC of both modes. The
 kit's SRAM views are typical only and stand in at every corner, so each model is
 an estimate, and its library ``comment`` in the header says so. The view check
 (``flow/scripts/check_views.py``) fails a model without that comment. The
-views of run signoff-5 carry it, and the view check passes on them (43 checks).
+views of run release-1 carry it, and the view check passes on them (43 checks).
 
 
 Test mode and scan
@@ -481,7 +481,7 @@ Test mode and scan
 The block is full scan with 16 chains, from ``scan_in[i]`` to ``scan_out[i]``.
 On the route-2 database chains 0, 2 to 14 hold 819 flops and return the shifted
 pattern inverted, and chains 1, 3 to 15 hold 820 and return it true, 13,112
-flops in all (own script scan-shift in run signoff-5). For shift, the tester
+flops in all (own script scan-shift in run release-1). For shift, the tester
 holds ``test_mode`` at 1, ``scan_en`` at 1 and ``rst_n`` high, and runs ``clk``
 at up to 100 MHz. With ``test_mode`` at 1 the AXI clock equals ``clk``,
 and all chains shift on the one clock. ``scan_en`` also opens the clock gates.

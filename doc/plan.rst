@@ -1012,13 +1012,13 @@ the two repair rounds (run groute-8) the mean ``clk`` arrival is 270 ps and the
 latest 326 ps at SS on the estimate, and the block holds 6,646 hold cells, 3,100
 of them from the tree step. The SRAM taps miss their 50 ps lead: the tap search
 lands 28 to 61 ps after its target, and on groute-8 nine of the eleven macro
-clocks lead the register mean by less than 15 ps. Routed and extracted (runs
-signoff-3 and signoff-5), the latest ``clk`` register is at 320.6 ps at SS, 256.8 ps at TT and
-224.4 ps at FF, and the latest ``clk_axi`` register at 296.2, 233.7 and 200.8 ps,
-within the 350 and 420 ps limits; two macros lead by 59.8 and 29.7 ps and the
-other nine lie within -8.3 to +4.8 ps. The routed block (route-2, and the ECO after it, which adds no cell) holds 6,648
-hold buffers (6,646 ``HB`` delay cells and two buffers; clock report of runs
-signoff-3 and signoff-5), and the hold budget is corrected to 6,700 from the 300 planned. Of
+clocks lead the register mean by less than 15 ps. Routed and extracted (run
+release-1, the release run of release 1.0), the latest ``clk`` register is at 320.2 ps at SS,
+256.4 ps at TT and 224.0 ps at FF, and the latest ``clk_axi`` register at 296.2, 233.8 and
+200.8 ps, within the 350 and 420 ps limits; two macros lead by 59.3 and 30.2 ps and the
+other nine lie within -8.4 to +5.0 ps. The routed block (and the ECO after it, which adds no
+cell) holds 6,648 hold buffers (6,646 ``HB`` delay cells and two buffers; clock report of runs
+signoff-3, signoff-5 and release-1), and the hold budget is corrected to 6,700 from the 300 planned. Of
 the 6,255 chains of hold cells, 5,686 start at a register output and 4,116 end
 at a scan input: most of the count is on scan links, and most of the rest on
 flop-to-flop paths with no gate or one inverter between the registers. Such a

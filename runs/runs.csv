@@ -33,3 +33,4 @@ signoff-4,dd0c786,sign-off,7.70,,-9.40,0,0 router violations,,"make signoff THRE
 eco-6,dd0c786,eco,2.5,0.0,7.3,0,not rerouted,,"LVT-to-RVT hold swaps added to the VT ECO (af2eb8f), make eco final gds views THREADS=4 in a copy of the build folder: 305 SLVT and 95 RVT swaps, wires kept; shift hold at FF -8.7 -> +1.7 ps on our extraction; RVT fillers added (71200c7) (record runs/eco-6.rst)"
 slack-3,dd0c786,sign-off,7.70,,0.96,0,,,"signoff run --only slack -j 4 on the final database of eco-6: every setup and hold item passes in both modes and at SS, TT and FF (hold +0.96 ps shift FF, +2.1 ps func FF); the stale slack pending row then failed, and was removed"
 signoff-5,dd0c786,sign-off,7.70,,0.96,0,0 router violations,,"make signoff THREADS=14 SIGNOFF_ARGS=--record at 3348320 (ECO of eco-6: 305 SLVT and 95 RVT swaps on route-2): SIGNOFF OPEN, 26 checks pass, slack passes for the first time; clocks and electrical open; power 42.22 mW, IR 1.66%; every own script passes (record runs/signoff-5.rst)"
+release-1,dd0c786,sign-off,10.78,,1.20,0,0 router violations,,"release 1.0: make signoff THREADS=14 SIGNOFF_ARGS=--record in a fresh clone of 25413c1 with no build folder, 4 h 03 min: SIGNOFF OPEN, 26 checks pass, clocks (48.3 ps port skew, 63.3 ps clock slew) and electrical (34 slew pins at SS) open; every own script passes; detailed route differs from route-2 at the same thread count (829,311 um, ECO from -86.2 ps and 100 slew pins); record runs/release-1.rst"

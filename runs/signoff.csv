@@ -7,11 +7,11 @@ arjuno_spe,core_area_um2,51160.1
 arjuno_spe,die_area_um2,53173.3
 arjuno_spe,excepted_endpoints,50
 arjuno_spe,exceptions,13
-arjuno_spe,hold_slack_ns,0.000962
+arjuno_spe,hold_slack_ns,0.001199
 arjuno_spe,max_delays_ns,8.27
 arjuno_spe,period_ns,0.909
-arjuno_spe,power_mw,42.2158
-arjuno_spe,setup_slack_ns,0.007697
+arjuno_spe,power_mw,42.2157
+arjuno_spe,setup_slack_ns,0.010779
 arjuno_spe,synth_cells,88383
 arjuno_spe,timed_endpoints,56106
-arjuno_spe,wire_length_um,829281
+arjuno_spe,wire_length_um,829312

@@ -10,49 +10,56 @@ stack (M8, M9, V7 and V8 removed), clocked at 1.1 GHz, with eleven SRAM macros.
 
 ![routed layout](runs/layout_routed.png)
 
-The picture is the routed block (the final database of signoff-5, `make picture-routed`): the
-signal wires by layer (M2 and M3 dotted blue and green, M4 and M5 dotted yellow and red, M6
-violet, M7 white) with the supply straps left out, the statistics and matrix macro pairs in
-the south band and the set memory on the north edge. The placed design is in
+The picture is the routed block (the final database of the release run release-1, `make
+picture-routed`): the signal wires by layer (M2 and M3 dotted blue and green, M4 and M5 dotted
+yellow and red, M6 violet, M7 white) with the supply straps left out, the statistics and matrix
+macro pairs in the south band and the set memory on the north edge. The placed design is in
 `runs/layout_placed.png` (run place-4).
 
 The design is described in `doc/plan.rst` (specification, floorplan and clocking),
 `doc/interface.rst` (ports, registers, collision rules), `doc/integration.rst` (what the SoC must do)
 and `doc/design_review.rst` (review findings and the tests that cover them).
 
+## Release 1.0
+
+Release 1.0 is commit 25413c1. Its release run, release-1, is `make signoff THREADS=14
+SIGNOFF_ARGS=--record` in a fresh clone of that commit with no build folder: synthesis, the
+whole layout flow, the views, the sign-off command and the own scripts in one make call, 4 h 03
+min (`runs/release-1.rst`, status lines in `runs/release-1.txt`). It ends in SIGNOFF OPEN: 26
+checks pass, slack among them at every mode and corner, every own script passes, and clocks and
+electrical are open. **Release 1.0 is not signed off.** The open items, each with its best
+figure and cause, are listed under Open below and in `signoff/pending`; `signoff run --release`
+was not run, since it allows nothing open.
+
 ## Targets and results
 
 Each figure names the run that made it, and `runs/runs.csv` gives each run's RTL commit (all of
-them dd0c786, the frozen RTL). The last full sign-off is signoff-5 (`make signoff THREADS=14`,
-commit 3348320): the routed database of route-2 after the ECO stage's threshold-voltage swaps
-(305 cells LVT to SLVT for setup and slew, 95 LVT to RVT for hold in both modes, no wire
-changed). It ends in SIGNOFF OPEN: 26 checks pass, slack among them at every mode and corner, and
-clocks and electrical are open. **The block is not signed off, and release 1.0 is not made.**
+them dd0c786, the frozen RTL). The sign-off figures are those of release-1 (commit 25413c1).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput within a line | at least 366 Mpixel/s | 366.7 Mpixel/s | signoff-5 (bench, test=workload) |
-| pixel latency | at most 12 cycles | 11 cycles, the same for every pixel | signoff-5 (bench) |
-| bench runs | all pass | 12 of 12 | signoff-5 |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 caught; two survivors listed under Open | signoff-5 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | signoff-5 |
-| cells | about 49,000 (ceiling 98,000) | 88,383 after synthesis, 97,759 logic cells routed | signoff-5; vt-share |
-| setup and hold slack at global route, both corners | 0 | +3.42 ps setup, +15.05 ps hold (estimates) | groute-8 |
-| setup and hold slack after detailed routing, own extraction | 0 | -64.65 ps setup at SS (60 endpoints), -2.57 ps hold at FF (1 endpoint) | route-2 |
-| setup and hold slack after the ECO stage, own extraction | 0 | +2.5 ps setup at SS, +7.3 ps hold at FF, +1.7 ps shift hold at FF, 3 pins over the slew limit | eco-6 |
-| setup and hold slack in sign-off, every mode and corner | 0 | met: setup +7.7 ps (func SS), hold +2.1 ps (func FF) and +1.0 ps (shift FF). Before the RVT swaps hold was -6.4 and -9.4 ps (signoff-4), and before any ECO setup was -50.6 ps (signoff-3) | signoff-5 |
-| gate-level simulation, equivalence, LVS, routing, DRC, IR drop, power grid | pass | pass (DRC on the 111 of 551 windows that the command draws) | signoff-5 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, clocks and electrical open | signoff-5 |
-| port register skew on `clk`, clock slew | 45.5 ps, 60 ps | 48.6 ps at SS on 3 of 355 port registers; 61.2 ps at TT on 2 of 13,124 clock pins | signoff-5 |
-| data slew | 0.32 ns | 3 pins over at SS (worst 0.414 ns), 2 at TT and FF; 53 at SS without the ECO | signoff-5; signoff-3 |
-| power at TT on the workload | | 42.22 mW | signoff-5 |
-| insertion delay, clk / through the divider | 350 / 420 ps | 320.6 / 296.2 ps at SS, 256.8 / 233.7 at TT, 224.4 / 200.8 at FF (latest register) | signoff-5, clock report |
-| SRAM clock lead on the `clk` mean (R13) | about 50 ps at SS | +59.8 ps (`u_matrix_ram_5`) and +29.7 ps (`u_matrix_ram_4`); the other nine -8.3 to +4.8 ps | signoff-5, clock report |
-| hold cells (R13) | 6,700 (corrected from 300) | 6,648 on the routed block (6,646 HB delay cells, two of them RVT after the ECO, and 2 buffers) | signoff-5, clock report |
-| SLVT share | at most 25% of logic cells | 2.72% of 97,759 logic cells (fill, tap and decap left out), 4.49% by area; 95 RVT cells from the hold swaps | vt-share in signoff-5 |
-| static IR drop | 3% per rail | 1.66% on VDD, 1.38% on VSS | signoff-5 |
-| outline | 1.5:1 at 54% utilization | 1.5:1 at 54% at floorplan; die 53,173 um2 (goal at most 53,300) | check-floorplan; signoff-5 |
-| routing layers | M2 to M7, nothing above M7 | routed on M2 to M7, 0 router violations, 829,281 um; nothing above M7 in the GDS | signoff-5, check-gds-layers |
+| throughput within a line | at least 366 Mpixel/s | 366.7 Mpixel/s | release-1 (bench, test=workload) |
+| pixel latency | at most 12 cycles | 11 cycles, the same for every pixel | release-1 (bench) |
+| bench runs | all pass | 12 of 12 | release-1 |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 caught; two survivors listed under Open | release-1 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | release-1 |
+| cells | about 49,000 (ceiling 98,000) | 88,383 after synthesis, 97,759 logic cells routed | release-1; vt-share |
+| setup and hold slack at global route, both corners | 0 | +3.42 ps setup, +15.05 ps hold (estimates) | release-1 (as groute-8) |
+| setup and hold slack after detailed routing, own extraction | 0 | -86.2 ps setup at SS, -2.1 ps hold at FF, 100 pins over the slew limit (route-2: -64.65 ps, -2.57 ps, 68 pins) | release-1 (ECO log) |
+| setup and hold slack after the ECO stage, own extraction | 0 | +3.1 ps setup at SS, +6.1 ps hold at FF, +1.9 ps shift hold at FF, 36 pins over the slew limit | release-1 (ECO log) |
+| setup and hold slack in sign-off, every mode and corner | 0 | met: setup +10.8 ps (func SS), hold +1.9 ps (func FF) and +1.2 ps (shift FF). Before the RVT swaps hold was -6.4 and -9.4 ps (signoff-4), and before any ECO setup was -50.6 ps (signoff-3) | release-1 |
+| gate-level simulation, equivalence, LVS, routing, DRC, IR drop, power grid | pass | pass (DRC on the 111 of 551 windows that the command draws) | release-1 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, clocks and electrical open | release-1 |
+| port register skew on `clk`, clock slew | 45.5 ps, 60 ps | 48.3 ps at SS on 3 of 355 port registers; 63.3 ps at TT on 2 of 13,124 clock pins | release-1 |
+| data slew | 0.32 ns | 34 pins over at SS (worst 0.396 ns), 28 at TT, 30 at FF; 3 at SS on route-2 with the same ECO (signoff-5) | release-1; signoff-5 |
+| power at TT on the workload | | 42.22 mW | release-1 |
+| insertion delay, clk / through the divider | 350 / 420 ps | 320.2 / 296.2 ps at SS, 256.4 / 233.8 at TT, 224.0 / 200.8 at FF (latest register) | release-1, clock report |
+| SRAM clock lead on the `clk` mean (R13) | about 50 ps at SS | +59.3 ps (`u_matrix_ram_5`) and +30.2 ps (`u_matrix_ram_4`); the other nine -8.4 to +5.0 ps | release-1, clock report |
+| hold cells (R13) | 6,700 (corrected from 300) | 6,648 on the routed block (6,646 HB delay cells, two of them RVT after the ECO, and 2 buffers) | release-1, clock report |
+| SLVT share | at most 25% of logic cells | 2.73% of 97,759 logic cells (fill, tap and decap left out), 4.50% by area; 95 RVT cells from the hold swaps | vt-share in release-1 |
+| static IR drop | 3% per rail | 1.66% on VDD, 1.38% on VSS | release-1 |
+| outline | 1.5:1 at 54% utilization | 1.5:1 at 54% at floorplan; die 53,173 um2 (goal at most 53,300) | check-floorplan; release-1 |
+| routing layers | M2 to M7, nothing above M7 | routed on M2 to M7, 0 router violations, 829,311 um; nothing above M7 in the GDS (40,807,645 shapes) | release-1, check-gds-layers |
 
 ## Tools and commands
 
@@ -67,8 +74,13 @@ design, bench, mutants and coverage, synthesis and the flow through placement, `
 --early` on the placed database, and the floorplan check. The functional checks run beside the
 flow. Measured on 7 of the 15 cores under load, this took 2,782 s against 3,966 s one after
 another, and global placement alone took 1,812 s of it (1,081 s in its first timing-driven pass).
-CI on the machine took 2,412 s at the landing of commit 1fc70f7, 2,069 s at that of 07a19fc and
-2,307 s at that of 04d722e.
+CI on the machine took 2,412 s at the landing of commit 1fc70f7, 2,069 s at that of 07a19fc,
+2,307 s at that of 04d722e and 2,114 s at that of 25413c1. With the floorplan check's two modes
+side by side (commit 476047d), `.ci/run` in a fresh clone with an empty HOME took 1,944 s while
+other runs used the machine: kit and synthesis 2 minutes, global placement 24 minutes, detailed
+placement 2.5 minutes, then the floorplan check (functional mode 194 s, shift mode 24 s beside
+it) and the early sign-off; the function checks took 12 minutes beside the flow. Global
+placement is three quarters of CI, most of it in the first of its two timing-driven passes.
 
 | command | what it does |
 |---|---|
@@ -124,6 +136,9 @@ CI on the machine took 2,412 s at the landing of commit 1fc70f7, 2,069 s at that
   buffers and capturing registers, in the functional mode and, in a session of its own, in shift
   (run eco-6, 95 cells). Hold went from -6.4 ps (func FF) and -9.4 ps (shift FF, 21 endpoints)
   in signoff-4 to +2.1 and +1.0 ps, with setup unchanged at +7.7 ps.
+- The release run (release-1): `make signoff` in a fresh clone of commit 25413c1 with no build
+  folder runs every stage and both verdicts in 4 h 03 min at 14 threads; the command ends in
+  SIGNOFF OPEN with 26 checks passing and every own script passes.
 - Own scripts for the scan shift through every chain, GDS layers, SLVT share and clock report,
   each seen to fail on a bad input.
 - The configuration copy under `axi_rst_n` (second review, C3): `make copy-check` binds a checker
@@ -137,40 +152,45 @@ CI on the machine took 2,412 s at the landing of commit 1fc70f7, 2,069 s at that
 
 ## Open
 
-The block is not signed off and release 1.0 is not made. The open sign-off items are listed in
-`signoff/pending`, each with its best figure and cause. In short:
+Release 1.0 is not signed off. The open sign-off items are listed in `signoff/pending`, each
+with its best figure and cause. In short:
 
-- Clocks: three port registers of `clk` (`u_solver/record_high`) sit 48.6 ps from the port mean
-  at SS (limit 45.5 ps), because the record gate is tapped at the fifth level of the register
-  tree and drives two buffer levels of its own; two clock pins (`pixel_sof_reg/CLK`) see 61.2 ps
-  of slew at TT (limit 60 ps) at the end of a long wire from a far-sink buffer. Both belong to the
-  tree step, and a change there means routing again.
-- Data slew: three pins over 0.32 ns at SS (worst 0.414 ns, two pins over a long wire from a
-  BUFx3 that is already SLVT). They need a larger driver or a buffer, which change nets, and no
+- Clocks: three port registers of `clk` (`u_solver/record_high`) sit 48.3 ps from the port mean
+  at SS in release-1 (limit 45.5 ps; 48.6 ps in signoff-5), because the record gate is tapped at
+  the fifth level of the register tree and drives two buffer levels of its own; two clock pins
+  (`pixel_sof_reg/CLK`) see 63.3 ps of slew at TT (limit 60 ps; 61.2 ps in signoff-5) at the
+  end of a 100 um wire from a far-sink buffer placed between registers far apart. Both belong to
+  the tree step. A tree-step change for both, judged on global-route estimates in trial cts-7
+  (`runs/cts-7.rst`), is not in the flow and not routed.
+- Data slew: 34 pins over 0.32 ns at SS in release-1 (worst 0.396 ns at `_114294_/B`), where
+  route-2 with the same ECO left 3 (signoff-5): the detailed route of the release run differs
+  from route-2 at the same thread count and starts the ECO from 100 slew pins instead of 68. On
+  route-2 the routed slew of the pins over the limit was 1.2 to 1.42 times its global-route
+  figure, and the global-route repair aims at the limit itself; a 30% slew margin at global
+  route (604 pins between 224 and 320 ps on groute-8) is part of trial cts-7 and not routed. No
   ECO route of changed nets has worked: routing every net again made setup 22 ps worse (eco-2),
   routing the changed nets over the kept wires stopped at 280 violations (eco-3), and routing 38
-  changed nets alone stopped on DRT-1231 at scan-enable pins of untouched nets (eco-5). The cause
-  of eco-2 is that the repair sees its own changes through the placement estimate, which on
-  route-2 reads +2.27 ps where the extraction reads -64.65 ps (`runs/eco-2.rst`).
-- Shift hold is met by 1.0 ps at FF in sign-off, on paths whose cells are all RVT now; the ECO
+  changed nets alone stopped on DRT-1231 at scan-enable pins of untouched nets (eco-5).
+- Detailed routing does not repeat at a fixed thread count: release-1 and route-2 ran the same
+  global route at 14 threads and differ by 30 um of wire, 22 ps of setup before the ECO and 32
+  slew pins. Figures from a stage-by-stage build therefore need a run from an empty build folder
+  before a release.
+- Shift hold is met by 1.2 ps at FF in sign-off, on paths whose cells are all RVT now; the ECO
   stage does not time the TT corner. The flow's other shift-mode analyses (floorplan check,
   views) read the kit's clock-gate views, whose gated-clock condition makes OpenSTA stop the
   shift clock at every clock gate (`runs/eco-6.rst`).
-- No `make signoff` has run from an empty build folder yet: signoff-5 reran the stages from the
-  ECO on, on the route-2 database that the earlier runs built stage by stage. The release run
-  from a clean checkout, at a pinned thread count, takes about four hours.
-- The SRAM clocks lead the register mean by +59.8 and +29.7 ps at SS on the routed block
-  (`u_matrix_ram_5`, `u_matrix_ram_4`), the other nine by -8.3 to +4.8 ps, against the plan's
+- The SRAM clocks lead the register mean by +59.3 and +30.2 ps at SS on the routed block
+  (`u_matrix_ram_5`, `u_matrix_ram_4`), the other nine by -8.4 to +5.0 ps, against the plan's
   50 ps, because the tree step's tap search misses its targets by 28 to 61 ps on its own
   estimate. The clock report shows the lead and does not judge it; hold at the SRAM inputs is met
-  in signoff-5 (an estimate, since the SRAM views are typical only), at the cost of the 15 hold
+  in release-1 (an estimate, since the SRAM views are typical only), at the cost of the 15 hold
   buffers that reach an SRAM input.
 - Setup at global route is 68 ps more optimistic than on the extraction of the detailed route
-  (groute-8 against route-2); the global route margins are not yet set from it, and the ECO
-  stage's threshold swaps now carry that gap.
-- CI took 2,307 s at the last landing against an aim of 20 minutes; global placement takes about
-  30 minutes of it, mostly in its first timing-driven pass, and a change there moves every later
-  stage.
+  (groute-8 against route-2) and about 90 ps in release-1; the global route's setup margin is not set
+  from it, and the ECO stage's threshold swaps carry that gap.
+- CI took 2,114 s at the last landing against an aim of 20 minutes. Global placement is three
+  quarters of it, mostly in its first timing-driven pass, and a change there moves every later
+  stage; running the floorplan check's modes side by side saves only the shift mode's 24 s.
 - The cell count is above the 49,000 estimate (see the plan's Sizes section).
 - Two mutants survive the bench. Neither changes any port in any bench run, checked by hashing every
   port in every cycle on the mutated netlist: the former's result valid losing its reset (the core
