@@ -211,27 +211,45 @@ foreach leaf $leaf_buffers {
     }
   }
 }
+# Stranded registers of one leaf are grouped by place, and each group gets a buffer of its own
+# at its centre. One buffer at the centre of all of them ended the long wires it was meant to
+# cut: on route-2, clkbuf_far_5 stood between a register at x = 71 um and two at x = 179 um, and
+# pixel_sof_reg saw 61.2 ps of clock slew at TT in signoff-5 (limit 60).
+set group_radius [expr {15 * $dbu}]
 set stranded_buffers 0
 dict for {leaf iterms} $stranded {
-  set sum_x 0
-  set sum_y 0
+  set groups {}
   foreach iterm $iterms {
     lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+    set joined 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] sum_x sum_y members
+      set count [llength $members]
+      if {abs($x - $sum_x / $count) + abs($y - $sum_y / $count) <= $group_radius} {
+        lset groups $i [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [concat $members [list $iterm]]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $x $y [list $iterm]]
+    }
   }
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_SL] clkbuf_far_$stranded_buffers]
-  set net [odb::dbNet_create $block clknet_far_$stranded_buffers]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
+  foreach group $groups {
+    lassign $group sum_x sum_y members
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_SL] clkbuf_far_$stranded_buffers]
+    set net [odb::dbNet_create $block clknet_far_$stranded_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    incr stranded_buffers
   }
-  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-  $buffer setPlacementStatus PLACED
-  incr stranded_buffers
 }
 puts "registers moved to a nearer leaf: $moved_sinks, buffers added for distant registers: $stranded_buffers"
 
@@ -344,9 +362,48 @@ proc gate_driver_pin {gate} {
   return ""
 }
 
+# A tapped gate gets a buffer of its own at the tap point when the tap wire is longer than
+# 25 um, so that the long wire has a strong driver and the tree net keeps its slew.
+# A gate leaves its tap, and a tap buffer of its own goes with it.
+proc release_tap {gate} {
+  set clock_input [$gate findITerm CLK]
+  if {[$clock_input getNet] ne "NULL"} {
+    set old_net [$clock_input getNet]
+    $clock_input disconnect
+    set old_driver [net_driver $old_net]
+    if {$old_driver ne "NULL" && [string match clkbuf_tap_* [$old_driver getName]]} {
+      odb::dbInst_destroy $old_driver
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+
+proc tap_with_buffer {gate tap_net tap_location name} {
+  global block db dbu
+  release_tap $gate
+  set clock_input [$gate findITerm CLK]
+  lassign [$gate getLocation] gate_x gate_y
+  lassign $tap_location x y
+  if {abs($x - $gate_x) + abs($y - $gate_y) <= 25 * $dbu} {
+    $clock_input connect $tap_net
+    return
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_SL] clkbuf_tap_$name]
+  set net [odb::dbNet_create $block clknet_tap_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap_net
+  [$buffer findITerm Y] connect $net
+  $clock_input connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # late branches
 # A gated branch whose mean lands more than 15 ps after the register mean moves its gate to the
 # ungated net, within 60 um, that brings it back to the mean. Gates behind the divider stay.
+# A net up to 120 um away, reached through a tap buffer (about 15 ps), is taken when it ranks
+# better by 10 ps: the record gate's branch ended 48.6 ps after the port register mean at SS in
+# signoff-5, tapped at the fifth level of the register tree, whose upper levels lie 90 um away.
 set gate_branches {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $sram_gates $inst] < 0 \
@@ -367,10 +424,15 @@ for {set round 0} {$round < 3} {incr round} {
     if {$branch_mean - $all_mean < 15.0} continue
     set target [expr {[get_property $driver arrival_max_rise] - ($branch_mean - $all_mean)}]
     set best [lindex [ranked_taps $candidates [$gate getLocation] $target 60] 0]
+    set far [lindex [ranked_taps $candidates [$gate getLocation] [expr {$target - 15.0}] 120] 0]
+    if {[llength $far] && (![llength $best] || [lindex $far 0] + 10.0 < [lindex $best 0])} {
+      tap_with_buffer $gate [lindex $far 1] [lindex $far 2] late_[$gate getId]
+      incr retapped
+      continue
+    }
     if {![llength $best]} continue
-    set clock_input [$gate findITerm CLK]
-    $clock_input disconnect
-    $clock_input connect [lindex $best 1]
+    release_tap $gate
+    [$gate findITerm CLK] connect [lindex $best 1]
     incr retapped
   }
   puts [format "late branches, round %d: register mean %.1f ps, %d gates tapped earlier" $round $all_mean $retapped]
@@ -378,36 +440,6 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set flop_mean [mean [dict values [clock_arrivals clk]]]
 puts [format "clk register arrival at SS: mean %.1f ps" $flop_mean]
-
-# A tapped gate gets a buffer of its own at the tap point when the tap wire is longer than
-# 25 um, so that the long wire has a strong driver and the tree net keeps its slew.
-proc tap_with_buffer {gate tap_net tap_location name} {
-  global block db dbu
-  set clock_input [$gate findITerm CLK]
-  if {[$clock_input getNet] ne "NULL"} {
-    set old_net [$clock_input getNet]
-    $clock_input disconnect
-    set old_driver [net_driver $old_net]
-    if {$old_driver ne "NULL" && [string match clkbuf_tap_* [$old_driver getName]]} {
-      odb::dbInst_destroy $old_driver
-      odb::dbNet_destroy $old_net
-    }
-  }
-  lassign [$gate getLocation] gate_x gate_y
-  lassign $tap_location x y
-  if {abs($x - $gate_x) + abs($y - $gate_y) <= 25 * $dbu} {
-    $clock_input connect $tap_net
-    return
-  }
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_SL] clkbuf_tap_$name]
-  set net [odb::dbNet_create $block clknet_tap_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap_net
-  [$buffer findITerm Y] connect $net
-  $clock_input connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
 
 # SRAM taps
 # The plan puts the macro clock pins 50 ps ahead of the flops at SS, which removes most hold

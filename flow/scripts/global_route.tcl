@@ -57,12 +57,18 @@ set hold_margin 15
 # The second round sees the first round's new and resized nets on their own routes. In run
 # groute-2 that route turned a repaired -6.8 ps into -43.3 ps of setup (a buffer's detoured
 # net, 46 fF) and +3.2 ps into -25.4 ps of hold, and left 113 pins over the slew limit.
+# Slew margin from the correlation of the same 68 pins on groute-8 (repair2 parasitics) and on
+# the extraction of route-2: the routed slew is 1.2 to 1.42 times the global-route figure, and
+# the pins over 320 ps after routing read 237 to 315 ps here. Repair therefore aims at 70% of
+# the limit (224 ps, 320 / 1.42); on groute-8 604 pins lay between 224 and 320 ps.
+set slew_margin 30
+
 foreach round {1 2} {
   load_route_parasitics 6_1_groute_repair$round
   report_worst_slack -max
   report_worst_slack -min
   global_route -resistance_aware -start_incremental
-  repair_design
+  repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 20
