@@ -79,5 +79,8 @@ overflow                                 0           0
 design area                              30,213 um2  30,271 um2
 =======================================  ==========  ==========
 
-Not in the flow; nothing of it is routed. Routing it, the ECO and a sign-off run decide whether
-the clock items and the slew pins close.
+The trial itself routed nothing. Commit 48aacaf put the patch into the flow unchanged
+(``flow/scripts/cts.tcl`` and ``flow/scripts/global_route.tcl``); run signoff-6 of that
+commit, started from an empty build folder, gave the same tree-step log lines (34 registers
+moved, 14 far-register buffers, late-branch rounds at 371.0, 364.9 and 356.1 ps, tree check
+0 faults, -26.17 / -26.26 ps at the end of the tree step) as this trial.
