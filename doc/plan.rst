@@ -1031,6 +1031,15 @@ little skew between neighbours, which this tree does not give. The hold cells
 take about 680 um2 (0.10 um2 each, 4.7% of the 14,408 um2 of logic cells); a tree with less
 skew between chain neighbours would bring the count down.
 
+Since release 1.0 (commit 48aacaf, trial cts-7) the registers that a leaf leaves stranded far
+from it are grouped within 15 um, each group with a buffer of its own, and a late gated branch
+may tap an ungated net up to 120 um away through a tap buffer when that ranks 10 ps better than
+the best net within 60 um. In the whole run of that commit (run signoff-6) port register skew
+on ``clk`` is 42.3 ps at SS and the worst clock-pin slew 24.1 ps at TT, both within their
+limits; the latest ``clk`` register is at 302.0, 242.5 and 215.1 ps and the latest ``clk_axi``
+register at 293.4, 231.9 and 199.3 ps at SS, TT and FF; the macros lead by -6.4 to +56.9 ps;
+and the block holds 6,942 hold buffers, over the 6,700 budget, which is not corrected again.
+
 LVT is the main flavour (flops, most logic). SLVT is used on the clock tree, on
 critical paths, on the drivers of the few routed nets over the slew limit, and
 on at most 25% of the cells. RVT is used only by the ECO stage, on the few hold

@@ -27,39 +27,51 @@ SIGNOFF_ARGS=--record` in a fresh clone of that commit with no build folder: syn
 whole layout flow, the views, the sign-off command and the own scripts in one make call, 4 h 03
 min (`runs/release-1.rst`, status lines in `runs/release-1.txt`). It ends in SIGNOFF OPEN: 26
 checks pass, slack among them at every mode and corner, every own script passes, and clocks and
-electrical are open. **Release 1.0 is not signed off.** The open items, each with its best
-figure and cause, are listed under Open below and in `signoff/pending`; `signoff run --release`
-was not run, since it allows nothing open.
+electrical are open. **Release 1.0 is not signed off.** `signoff run --release` was not run,
+since it allows nothing open.
+
+## Since release 1.0
+
+Commit 48aacaf changes the tree step (far registers grouped with a buffer each, late clock
+gates tapped up to 120 um away through a tap buffer) and makes the global-route repair aim at
+70% of the slew limit (trial cts-7, `runs/cts-7.rst`). Its whole run from an empty build folder,
+signoff-6 (`runs/signoff-6.rst`, status lines in `runs/signoff-6.txt`), ends in **SIGNOFF
+FAIL**: every clock item passes now (port register skew 42.3 ps against 45.5, clock slew 24.1
+ps against 60), and the clocks row left `signoff/pending`; but shift-mode hold at FF misses by
+2.0 ps on two AXI input ports (`s_axi_awaddr[6]` and `[9]`, which release-1 met by 1.2 ps), and
+electrical stays open with 31 slew pins, all loads of one net. The block is not signed off, and
+no release has been made from this commit.
 
 ## Targets and results
 
 Each figure names the run that made it, and `runs/runs.csv` gives each run's RTL commit (all of
-them dd0c786, the frozen RTL). The sign-off figures are those of release-1 (commit 25413c1).
+them dd0c786, the frozen RTL). The sign-off figures are those of signoff-6, the latest whole
+run from an empty build folder (commit 48aacaf); release 1.0's are in `runs/release-1.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput within a line | at least 366 Mpixel/s | 366.7 Mpixel/s | release-1 (bench, test=workload) |
-| pixel latency | at most 12 cycles | 11 cycles, the same for every pixel | release-1 (bench) |
-| bench runs | all pass | 12 of 12 | release-1 |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 caught; two survivors listed under Open | release-1 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | release-1 |
-| cells | about 49,000 (ceiling 98,000) | 88,383 after synthesis, 97,759 logic cells routed | release-1; vt-share |
-| setup and hold slack at global route, both corners | 0 | +3.42 ps setup, +15.05 ps hold (estimates) | release-1 (as groute-8) |
-| setup and hold slack after detailed routing, own extraction | 0 | -86.2 ps setup at SS, -2.1 ps hold at FF, 100 pins over the slew limit (route-2: -64.65 ps, -2.57 ps, 68 pins) | release-1 (ECO log) |
-| setup and hold slack after the ECO stage, own extraction | 0 | +3.1 ps setup at SS, +6.1 ps hold at FF, +1.9 ps shift hold at FF, 36 pins over the slew limit | release-1 (ECO log) |
-| setup and hold slack in sign-off, every mode and corner | 0 | met: setup +10.8 ps (func SS), hold +1.9 ps (func FF) and +1.2 ps (shift FF). Before the RVT swaps hold was -6.4 and -9.4 ps (signoff-4), and before any ECO setup was -50.6 ps (signoff-3) | release-1 |
-| gate-level simulation, equivalence, LVS, routing, DRC, IR drop, power grid | pass | pass (DRC on the 111 of 551 windows that the command draws) | release-1 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, clocks and electrical open | release-1 |
-| port register skew on `clk`, clock slew | 45.5 ps, 60 ps | 48.3 ps at SS on 3 of 355 port registers; 63.3 ps at TT on 2 of 13,124 clock pins | release-1 |
-| data slew | 0.32 ns | 34 pins over at SS (worst 0.396 ns), 28 at TT, 30 at FF; 3 at SS on route-2 with the same ECO (signoff-5) | release-1; signoff-5 |
-| power at TT on the workload | | 42.22 mW | release-1 |
-| insertion delay, clk / through the divider | 350 / 420 ps | 320.2 / 296.2 ps at SS, 256.4 / 233.8 at TT, 224.0 / 200.8 at FF (latest register) | release-1, clock report |
-| SRAM clock lead on the `clk` mean (R13) | about 50 ps at SS | +59.3 ps (`u_matrix_ram_5`) and +30.2 ps (`u_matrix_ram_4`); the other nine -8.4 to +5.0 ps | release-1, clock report |
-| hold cells (R13) | 6,700 (corrected from 300) | 6,648 on the routed block (6,646 HB delay cells, two of them RVT after the ECO, and 2 buffers) | release-1, clock report |
-| SLVT share | at most 25% of logic cells | 2.73% of 97,759 logic cells (fill, tap and decap left out), 4.50% by area; 95 RVT cells from the hold swaps | vt-share in release-1 |
-| static IR drop | 3% per rail | 1.66% on VDD, 1.38% on VSS | release-1 |
-| outline | 1.5:1 at 54% utilization | 1.5:1 at 54% at floorplan; die 53,173 um2 (goal at most 53,300) | check-floorplan; release-1 |
-| routing layers | M2 to M7, nothing above M7 | routed on M2 to M7, 0 router violations, 829,311 um; nothing above M7 in the GDS (40,807,645 shapes) | release-1, check-gds-layers |
+| throughput within a line | at least 366 Mpixel/s | 366.7 Mpixel/s | signoff-6 (bench, test=workload) |
+| pixel latency | at most 12 cycles | 11 cycles, the same for every pixel | signoff-6 (bench) |
+| bench runs | all pass | 12 of 12 | signoff-6 |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 caught; two survivors listed under Open | signoff-6 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | signoff-6 |
+| cells | about 49,000 (ceiling 98,000) | 88,383 after synthesis, 98,233 logic cells routed | signoff-6; vt-share |
+| setup and hold slack at global route, both corners | 0 | +4.58 ps setup, +15.17 ps hold (estimates) | signoff-6 (global-route log) |
+| setup and hold slack after detailed routing, own extraction | 0 | -89.9 ps setup and -1.2 ps hold at SS, +2.1 ps hold at FF, 32 pins over the slew limit (release-1: -86.2 ps, 100 pins) | signoff-6 (ECO log) |
+| setup and hold slack after the ECO stage, own extraction | 0 | +2.9 ps setup at SS, +7.9 ps hold at FF; shift hold -1.8 ps at FF after 87 RVT swaps, with no cell left to swap; 32 pins over the slew limit | signoff-6 (ECO log) |
+| setup and hold slack in sign-off, every mode and corner | 0 | setup +6.9 ps (func SS), hold +6.3 ps (func FF); **shift hold -2.0 ps at FF** on 2 of 27,940 endpoints (release-1: met, +1.2 ps) | signoff-6 |
+| gate-level simulation, equivalence, LVS, routing, DRC, IR drop, power grid | pass | pass (DRC on the 111 of 551 windows that the command draws) | signoff-6 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack fails (shift hold), electrical open, and clocks fail only on its pending row, which is now removed (release-1: SIGNOFF OPEN) | signoff-6 |
+| port register skew on `clk`, clock slew | 45.5 ps, 60 ps | 42.3 ps at SS; 24.1 ps at TT (release-1: 48.3 ps on 3 of 355 port registers, 63.3 ps on 2 pins) | signoff-6 |
+| data slew | 0.32 ns | 31 pins over at each corner, all loads of one net (worst 0.399 ns at SS, 0.419 ns at FF) | signoff-6 |
+| power at TT on the workload | | 42.29 mW | signoff-6 |
+| insertion delay, clk / through the divider | 350 / 420 ps | 302.0 / 293.4 ps at SS, 242.5 / 231.9 at TT, 215.1 / 199.3 at FF (latest register) | signoff-6, clock report |
+| SRAM clock lead on the `clk` mean (R13) | about 50 ps at SS | +56.9 ps (`u_matrix_ram_5`) and +27.4 ps (`u_matrix_ram_4`); the other nine -6.4 to +19.4 ps | signoff-6, clock report |
+| hold cells (R13) | 6,700 (corrected from 300) | 6,942 on the routed block (6,940 HB delay cells and 2 buffers), over the budget (release-1: 6,648) | signoff-6, clock report |
+| SLVT share | at most 25% of logic cells | 2.74% of 98,233 logic cells (fill, tap and decap left out), 4.47% by area | vt-share in signoff-6 |
+| static IR drop | 3% per rail | 1.67% on VDD, 1.38% on VSS | signoff-6 |
+| outline | 1.5:1 at 54% utilization | 1.5:1 at 54% at floorplan; die 53,173 um2 (goal at most 53,300) | check-floorplan; signoff-6 |
+| routing layers | M2 to M7, nothing above M7 | routed on M2 to M7, 0 router violations, 832,540 um; nothing above M7 in the GDS (40,831,708 shapes) | signoff-6, check-gds-layers |
 
 ## Tools and commands
 
@@ -81,6 +93,11 @@ other runs used the machine: kit and synthesis 2 minutes, global placement 24 mi
 placement 2.5 minutes, then the floorplan check (functional mode 194 s, shift mode 24 s beside
 it) and the early sign-off; the function checks took 12 minutes beside the flow. Global
 placement is three quarters of CI, most of it in the first of its two timing-driven passes.
+CI took 1,702 s at the landing of commit f12a174. Global placement timed line by line (run
+gpl-time, `runs/gpl-time.rst`) takes 1,273 s at two threads and gives the same result as at 14;
+the first timing-driven pass is 79% of it, mostly the resizer's first rebuffering of the
+netlist, and moving the timing-driven points later saved two minutes for 8 ps of setup after
+placement, so it was not taken.
 
 | command | what it does |
 |---|---|
@@ -139,6 +156,10 @@ placement is three quarters of CI, most of it in the first of its two timing-dri
 - The release run (release-1): `make signoff` in a fresh clone of commit 25413c1 with no build
   folder runs every stage and both verdicts in 4 h 03 min at 14 threads; the command ends in
   SIGNOFF OPEN with 26 checks passing and every own script passes.
+- Clocks closed in sign-off (signoff-6, commit 48aacaf, from an empty build folder): the tree
+  step groups far registers with a buffer each and taps late clock gates up to 120 um away
+  through a tap buffer (trial cts-7); port register skew on `clk` is 42.3 ps at SS (limit 45.5,
+  48.3 in release-1) and clock-pin slew 24.1 ps at TT (limit 60, 63.3 in release-1).
 - Own scripts for the scan shift through every chain, GDS layers, SLVT share and clock report,
   each seen to fail on a bad input.
 - The configuration copy under `axi_rst_n` (second review, C3): `make copy-check` binds a checker
@@ -152,45 +173,54 @@ placement is three quarters of CI, most of it in the first of its two timing-dri
 
 ## Open
 
-Release 1.0 is not signed off. The open sign-off items are listed in `signoff/pending`, each
-with its best figure and cause. In short:
+The block is not signed off: release 1.0 ends in SIGNOFF OPEN and the latest whole run,
+signoff-6 (commit 48aacaf), in SIGNOFF FAIL. The open sign-off items of the current flow are
+listed in `signoff/pending`, each with its best figure and cause. In short:
 
-- Clocks: three port registers of `clk` (`u_solver/record_high`) sit 48.3 ps from the port mean
-  at SS in release-1 (limit 45.5 ps; 48.6 ps in signoff-5), because the record gate is tapped at
-  the fifth level of the register tree and drives two buffer levels of its own; two clock pins
-  (`pixel_sof_reg/CLK`) see 63.3 ps of slew at TT (limit 60 ps; 61.2 ps in signoff-5) at the
-  end of a 100 um wire from a far-sink buffer placed between registers far apart. Both belong to
-  the tree step. A tree-step change for both, judged on global-route estimates in trial cts-7
-  (`runs/cts-7.rst`), is not in the flow and not routed.
-- Data slew: 34 pins over 0.32 ns at SS in release-1 (worst 0.396 ns at `_114294_/B`), where
-  route-2 with the same ECO left 3 (signoff-5): the detailed route of the release run differs
-  from route-2 at the same thread count and starts the ECO from 100 slew pins instead of 68. On
-  route-2 the routed slew of the pins over the limit was 1.2 to 1.42 times its global-route
-  figure, and the global-route repair aims at the limit itself; a 30% slew margin at global
-  route (604 pins between 224 and 320 ps on groute-8) is part of trial cts-7 and not routed. No
-  ECO route of changed nets has worked: routing every net again made setup 22 ps worse (eco-2),
-  routing the changed nets over the kept wires stopped at 280 violations (eco-3), and routing 38
-  changed nets alone stopped on DRT-1231 at scan-enable pins of untouched nets (eco-5).
+- Slack (not pending, so the verdict is FAIL): shift-mode hold at FF misses by 2.0 ps on
+  `s_axi_awaddr[6]` to `u_axi_regs/write_window_address[4]_reg/D` and by 1.3 ps on
+  `s_axi_awaddr[9]` to `write_window_address[7]_reg/D` in signoff-6 (release-1 met the same
+  kind of path by 1.2 ps). The port budget counts from the register nearest the mean clock
+  arrival (158.7 ps at FF), while these registers are clocked through the divider, the AXI
+  register gate and a far-register buffer at 196.9 ps; every cell on the data path is RVT
+  already, so the ECO stage's threshold swaps have nothing left, and no stage repairs shift-mode
+  hold before routing. In the functional mode the same ports keep 21 ps of hold and 45.7 ps of
+  setup.
+- Data slew: 31 pins over 0.32 ns at every corner in signoff-6 (worst 0.399 ns at SS, 0.419 ns
+  at FF), all loads of one net, `net10314`: a BUFx10 placement buffer drives 61 loads over 60 x
+  16 um, and the extraction gives the net 10.3 kohm of wire resistance, taking 42 ps of slew at
+  the driver to 429 ps at the far loads (release-1: 34 pins, this net's loads among them). The
+  global route's 30% slew margin cut the slew pins before the ECO from 100 to 32 but did not
+  reach this net, whose estimate there stays under the margin. A buffer after routing changes
+  nets, and no ECO route of changed nets has converged: routing every net again made setup 22
+  ps worse (eco-2), routing the changed nets over the kept wires stopped at 280 violations
+  (eco-3), and routing 38 changed nets alone stopped on DRT-1231 at scan-enable pins of
+  untouched nets (eco-5).
 - Detailed routing does not repeat at a fixed thread count: release-1 and route-2 ran the same
   global route at 14 threads and differ by 30 um of wire, 22 ps of setup before the ECO and 32
   slew pins. Figures from a stage-by-stage build therefore need a run from an empty build folder
   before a release.
-- Shift hold is met by 1.2 ps at FF in sign-off, on paths whose cells are all RVT now; the ECO
-  stage does not time the TT corner. The flow's other shift-mode analyses (floorplan check,
+- The ECO stage does not time the TT corner. The flow's other shift-mode analyses (floorplan check,
   views) read the kit's clock-gate views, whose gated-clock condition makes OpenSTA stop the
   shift clock at every clock gate (`runs/eco-6.rst`).
-- The SRAM clocks lead the register mean by +59.3 and +30.2 ps at SS on the routed block
-  (`u_matrix_ram_5`, `u_matrix_ram_4`), the other nine by -8.4 to +5.0 ps, against the plan's
-  50 ps, because the tree step's tap search misses its targets by 28 to 61 ps on its own
-  estimate. The clock report shows the lead and does not judge it; hold at the SRAM inputs is met
-  in release-1 (an estimate, since the SRAM views are typical only), at the cost of the 15 hold
-  buffers that reach an SRAM input.
+- The SRAM clocks lead the register mean by +56.9 and +27.4 ps at SS in signoff-6
+  (`u_matrix_ram_5`, `u_matrix_ram_4`; release-1 +59.3 and +30.2), the other nine by -6.4 to
+  +19.4 ps, against the plan's 50 ps, because the tree step's tap search misses its targets by
+  28 to 61 ps on its own estimate. The clock report shows the lead and does not judge it; hold
+  at the SRAM inputs is met in sign-off (an estimate, since the SRAM views are typical only), at
+  the cost of the 54 hold buffers that reach an SRAM input (15 in release-1).
+- Hold cells: 6,942 in signoff-6 against the budget of 6,700, which was set from release-1's
+  6,648; the clock report lists the count and does not judge it. The budget is not corrected
+  again here.
 - Setup at global route is 68 ps more optimistic than on the extraction of the detailed route
-  (groute-8 against route-2) and about 90 ps in release-1; the global route's setup margin is not set
-  from it, and the ECO stage's threshold swaps carry that gap.
-- CI took 2,114 s at the last landing against an aim of 20 minutes. Global placement is three
-  quarters of it, mostly in its first timing-driven pass, and a change there moves every later
-  stage; running the floorplan check's modes side by side saves only the shift mode's 24 s.
+  (groute-8 against route-2), about 90 ps in release-1 and 94 ps in signoff-6 (+4.58 against
+  -89.9 ps); the global route's setup margin is not set from it, and the ECO stage's threshold
+  swaps carry that gap.
+- CI took 1,702 s at the last landing against an aim of 20 minutes. Global placement is three
+  quarters of it, and 79% of the stage is its first timing-driven pass, mostly the resizer's
+  first rebuffering of the netlist, which runs wherever the pass is put (run gpl-time); what is
+  left for the aim changes the placement that every later stage starts from and needs a whole
+  run to judge.
 - The cell count is above the 49,000 estimate (see the plan's Sizes section).
 - Two mutants survive the bench. Neither changes any port in any bench run, checked by hashing every
   port in every cycle on the mutated netlist: the former's result valid losing its reset (the core
