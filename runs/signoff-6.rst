@@ -18,7 +18,8 @@ more: every clock item passes. Slack fails on one shift-mode hold path at FF. El
 
 Stage times (file dates): synthesis 2 min, global placement 21 min, detailed placement 3 min,
 tree 22 min, global route 37 min, detailed route 57 min (router 51 min, peak 32.9 GB), ECO 11
-min, fill and GDS 7 min, views 13 min, sign-off command 45 min, own scripts after it.
+min, fill and GDS 7 min, views 13 min, sign-off command 45 min, own scripts 25 min. The make call
+ended after 4 h 04 min with exit status 2, from the sign-off command's FAIL.
 
 Clocks: closed
 --------------

@@ -195,7 +195,10 @@ listed in `signoff/pending`, each with its best figure and cause. In short:
   nets, and no ECO route of changed nets has converged: routing every net again made setup 22
   ps worse (eco-2), routing the changed nets over the kept wires stopped at 280 violations
   (eco-3), and routing 38 changed nets alone stopped on DRT-1231 at scan-enable pins of
-  untouched nets (eco-5).
+  untouched nets (eco-5). Trial eco-7 (`runs/eco-7.rst`) tried the smallest fix for both open
+  items on signoff-6's database (two delay cells and one buffer, 6 changed nets): it stopped on
+  DRT-1231 twice and then held at 278 router violations, so both misses are to be mended
+  before routing.
 - Detailed routing does not repeat at a fixed thread count: release-1 and route-2 ran the same
   global route at 14 threads and differ by 30 um of wire, 22 ps of setup before the ECO and 32
   slew pins. Figures from a stage-by-stage build therefore need a run from an empty build folder
