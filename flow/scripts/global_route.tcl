@@ -10,6 +10,17 @@ read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_propagated_clock [all_clocks]
 
+# shift-mode hold on the AXI inputs
+# Shift mode times the AXI inputs against the mean arrival of clk, which the functional mode
+# replaces with that of clk_axi. At FF in run signoff-6 the clk_axi mean came 23 ps after the
+# clk mean, so the same paths had +21 ps of hold in the functional mode and -2.0 ps in shift,
+# and no stage repaired shift hold before routing. This session cannot time the shift check
+# itself: with both corners loaded, clk_axi takes the slow corner's latency up to the divider
+# at the fast corner too, and a clk launch then reads 57 ps worse than sign-off, with no
+# reconvergence credit between the two clocks. The functional check is therefore held 23 ps
+# earlier, so that repairing it repairs the shift check as well. It tightens hold only.
+set_input_delay -min -23 {*}[at_mean_arrival clk_axi] [get_ports -filter "direction == input" s_axi_*]
+
 # routing resources
 # M2 and M3 lose the most to pin access under the cells, and M5 to M7 to the straps, so the
 # router keeps back more of them than of M4.
@@ -63,11 +74,93 @@ set hold_margin 15
 # the limit (224 ps, 320 / 1.42); on groute-8 604 pins lay between 224 and 320 ps.
 set slew_margin 30
 
+# wide fanout nets
+# A buffer driving many loads over a wide box reads far less slew here than after routing,
+# where its loads hang on long runs of M2 and M3. On signoff-6 the routed slew of such nets
+# was up to 2.44 times this estimate, and net10314 (62 loads over 60 x 16 um, 176 ps here)
+# reached 429 ps against the 320 ps limit. A net with more than 20 loads over a box of 40 um
+# or more (half perimeter) that reads over 130 ps here (320 / 2.44) keeps the half of its
+# loads nearer its driver, and a buffer at the centroid of the other half drives the rest.
+# The buffers' own nets are checked again in the next pass.
+proc split_wide_nets {min_loads min_span max_slew buffer_cell} {
+  set block [ord::get_db_block]
+  set count 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set split 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+      if {[llength [$net getBTerms]]} continue
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {$driver eq "" || [llength $loads] <= $min_loads} continue
+
+      set points {}
+      foreach iterm $loads {
+        set box [[$iterm getInst] getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+          [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+      }
+      set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+      set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+      set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+      set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+      if {$width + $height < $min_span * 1000} continue
+
+      set slew 0
+      foreach iterm $loads {
+        set slew [expr {max($slew, [get_property [get_pins [$iterm getName]] slew_max])}]
+      }
+      if {$slew <= $max_slew} continue
+
+      set axis [expr {$width >= $height ? 0 : 1}]
+      set points [lsort -integer -index $axis $points]
+      set half [expr {[llength $points] / 2}]
+      set low [lrange $points 0 [expr {$half - 1}]]
+      set high [lrange $points $half end]
+      set driver_box [[$driver getInst] getBBox]
+      set driver_position [expr {$axis == 0 ? ([$driver_box xMin] + [$driver_box xMax]) / 2
+        : ([$driver_box yMin] + [$driver_box yMax]) / 2}]
+      set low_center [expr {[::tcl::mathop::+ {*}[lmap point $low {lindex $point $axis}]] / double($half)}]
+      set high_center [expr {[::tcl::mathop::+ {*}[lmap point $high {lindex $point $axis}]] / double([llength $high])}]
+      set far [expr {abs($high_center - $driver_position) >= abs($low_center - $driver_position) ? $high : $low}]
+
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach point $far {
+        lassign $point x y iterm
+        lappend pins [get_pins [$iterm getName]]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set location [list [expr {$sum_x / [llength $far] / 1000.0}] [expr {$sum_y / [llength $far] / 1000.0}]]
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $pins \
+        -location $location -buffer_name split_$count -net_name split_net_$count
+      puts [format "split_wide_nets: pass %d, %s, %d loads over %.1f x %.1f um at %.1f ps, %d moved to split_%d" \
+        $pass [$net getName] [llength $loads] [expr {$width / 1000.0}] [expr {$height / 1000.0}] $slew [llength $far] $count]
+      incr count
+      incr split
+    }
+    if {!$split} break
+  }
+  puts "split_wide_nets: $count nets split"
+}
+
 foreach round {1 2} {
   load_route_parasitics 6_1_groute_repair$round
   report_worst_slack -max
   report_worst_slack -min
   global_route -resistance_aware -start_incremental
+  if {$round == 1} {
+    split_wide_nets 20 40 130 BUFx6f_ASAP7_75t_L
+  }
   repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
