@@ -41,6 +41,14 @@ design area 29,016 um2):
   and 1,149 s against 1,273 s. After ``place.tcl``: worst setup -8.86 ps (TNS -44.68 ps), hold
   -7.94 ps, design area 29,215 um2. Two minutes saved for 8 ps of setup and 200 um2: not taken.
 
+* E, ``scan_en`` (13,173 loads in the scan database, the largest signal net) set dont_touch for
+  the placement and freed after it: ``make place THREADS=2`` in a copy of the build folder of
+  commit c15b827, beside the global-route stage of that commit's whole run. The rebuffering
+  table ended with the same 5,535 buffers removed and 6,368 inserted, placement finished at
+  iteration 729 as before, and after ``place.tcl`` the figures were the baseline's (-0.97 ps
+  setup, -8.87 ps hold, 29,016 um2). The make call took 1,659 s. The high-fanout scan enable
+  is not what makes the first rebuffering slow.
+
 The time is in the first rebuffering, whenever it runs; moving the timing-driven points does
 not remove it. What is left for CI's aim changes the placement that every later stage starts
 from (placement without timing-driven mode, or buffering before placement), and so needs a

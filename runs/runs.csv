@@ -38,3 +38,4 @@ cts-7,dd0c786,clock tree and global route,,,,,not routed,,"trial of tree-step ch
 gpl-time,dd0c786,global placement,,,,,not routed,,"timing of the global-placement stage line by line on release-1's scan database (2 threads): 1,273 s, the same result as release-1 at 14 threads; the first timing-driven pass takes 79% of it, mostly the resizer's first rebuffering of the netlist (755 s); moving the timing-driven points to {45 20} or {20} saved about 2 min and left -8.86 ps after place.tcl against -0.97; not taken (runs/gpl-time.rst)"
 signoff-6,dd0c786,sign-off,6.92,,-2.01,0,0 router violations,,"make signoff THREADS=14 SIGNOFF_ARGS=--record in a fresh clone of 48aacaf (tree step and global route of trial cts-7) with no build folder: SIGNOFF FAIL, 25 checks pass; every clock item passes (port skew 42.3 ps, clock slew 24.1 ps; the clocks row asked to be removed); shift hold at FF -2.0 ps on s_axi_awaddr[6] and [9] (release-1 +1.2 ps); electrical open with 31 slew pins, all loads of net10314 (worst 0.399 ns at SS); global route +4.58/+15.17 ps, ECO from -89.9 ps and 32 slew pins; 832,540 um; power 42.29 mW, IR 1.67% (record runs/signoff-6.rst)"
 eco-7,dd0c786,eco,,,,0,278 violations (stopped),,"trial on a copy of signoff-6's build: two HB1 delay cells at the two failing shift-hold D pins and one BUFx6f for the 31 east loads of net10314, the 6 changed nets routed alone (ECO_REROUTE=changed, no access check, 8 threads); DRT-1231 at a scan-enable pin of an untouched net in attempts 1 and 2, attempt 3 held at 278 violations from its fifth iteration; stopped 56 min after the stage started (record runs/eco-7.rst)"
+groute-9,dd0c786,global route,5.89,,13.74,0,not routed,30276,"trial on signoff-6's tree (copy of its build through the tree step, make groute THREADS=14): 93 nets with more than 40 loads over 40 um or more split with a buffer for the far half, AXI input hold held 23 ps early; +5.89/+13.74 ps on estimates (signoff-6 +4.58/+15.17), no overflow; net10314 31 loads at 74.6 ps (was 62 at 175.7); a far half of 33 loads over 100.8 x 32.1 um read 214.4 ps, so the committed stage (c15b827) splits by the estimate over 130 ps in up to three passes (runs/groute-9.rst)"

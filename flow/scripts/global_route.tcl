@@ -16,9 +16,10 @@ set_propagated_clock [all_clocks]
 # clk mean, so the same paths had +21 ps of hold in the functional mode and -2.0 ps in shift,
 # and no stage repaired shift hold before routing. This session cannot time the shift check
 # itself: with both corners loaded, clk_axi takes the slow corner's latency up to the divider
-# at the fast corner too, and a clk launch then reads 57 ps worse than sign-off, with no
-# reconvergence credit between the two clocks. The functional check is therefore held 23 ps
-# earlier, so that repairing it repairs the shift check as well. It tightens hold only.
+# at the fast corner too, and with no reconvergence credit between the two clocks a clk
+# launch read -55.0 ps on the tree step's estimates where sign-off read -2.0 ps. The
+# functional check is therefore held 23 ps earlier, so that repairing it repairs the shift
+# check as well. It tightens hold only.
 set_input_delay -min -23 {*}[at_mean_arrival clk_axi] [get_ports -filter "direction == input" s_axi_*]
 
 # routing resources
