@@ -7,8 +7,8 @@ plan and C1 to C5 in the revised one, each with its severity, the fix now in
 Arjuno-SPE design plan and the run or check that covers it. Bench runs are
 named by their ``+test`` argument and bench checks by the label that the
 testbench prints when they fail. All twelve bench runs, the gate-level runs and
-the own scripts named below pass in run release-1 (RTL of dd0c786) unless the
-row says otherwise, and the model tests are those of ``make model-test``.
+the own scripts named below pass in run signoff-7 (release 1.1, RTL of dd0c786)
+unless the row says otherwise, and the model tests are those of ``make model-test``.
 
 .. list-table::
    :header-rows: 1
@@ -144,11 +144,12 @@ row says otherwise, and the model tests are those of ``make model-test``.
        needs thousands of hold buffers at the channel mouths.
      - Macro clock pins about 50 ps early, soft blockage in the channels,
        remaining hold buffers budgeted.
-     - Open. The own script clock-report in run release-1 (release 1.0)
-       finds the SRAM clocks +59.3 and +30.2 ps ahead of the ``clk`` mean at
-       SS for two matrix macros and -8.4 to +5.0 ps for the other nine, and
-       6,648 hold buffers against the budget, now 6,700 (corrected from 300
-       in the plan from this count). The sign-off slack check meets hold at
+     - Open. The own script clock-report in run signoff-7 (release 1.1)
+       finds the SRAM clocks +59.6 and +30.5 ps ahead of the ``clk`` mean at
+       SS for two matrix macros and -17.6 to +6.9 ps for the other nine, and
+       6,972 hold buffers against the budget of 6,700 (corrected from 300
+       in the plan from release-1's 6,648), 54 of them reaching an SRAM
+       input. The sign-off slack check meets hold at
        the SRAM inputs at every corner in that run; those figures are
        estimates, since the SRAM view is typical only. In run signoff-2 (cts-1
        tree) the lead was -38.7 to +48.2 ps with 4,810 hold cells and hold
@@ -159,9 +160,9 @@ row says otherwise, and the model tests are those of ``make model-test``.
        fixed macro power alone reads 4 to 5.7% drop.
      - A clock gate on each macro enabled by its chip enable, and the grid
        sized on our own estimate including the Liberty energy.
-     - The sign-off power and ir checks in run release-1 on the workload
-       activity: 42.22 mW at TT, 19.53 mW of it in the SRAMs, and a static
-       drop of 1.66% on ``VDD`` and 1.38% on ``VSS`` against 3%. All three
+     - The sign-off power and ir checks in run signoff-7 on the workload
+       activity: 42.32 mW at TT, 19.52 mW of it in the SRAMs, and a static
+       drop of 1.67% on ``VDD`` and 1.38% on ``VSS`` against 3%. All three
        are estimates, because the SRAM power rests on the typical-only
        Liberty.
    * - R15
@@ -178,7 +179,7 @@ row says otherwise, and the model tests are those of ``make model-test``.
        run signoff-3 (route-2, before the ECO) 28 endpoints miss setup at SS,
        worst -50.6 ps in the interpolator's vertical difference; after the
        threshold-voltage ECO setup and hold are met in every mode and corner
-       (run release-1: setup +10.8 ps, hold +1.2 ps).
+       (run signoff-7: setup +5.1 ps, hold +4.5 ps).
    * - C1
      - high
      - Software shrinks the geometry for a smaller frame. The frames never
@@ -218,4 +219,4 @@ row says otherwise, and the model tests are those of ``make model-test``.
        against the 366 Mpixel/s target.
      - Only 16 and 24 are legal, checked at elaboration.
      - The elaboration check in ``spe_array``, and ``case 5 throughput`` in
-       the run workload (366.7 Mpixel/s at ``NUM_MAC`` 16 in run release-1)
+       the run workload (366.7 Mpixel/s at ``NUM_MAC`` 16 in run signoff-7)

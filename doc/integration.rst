@@ -9,12 +9,11 @@ M7 power grid at its north and south edges. These notes give what the processor
 has to provide and what it may rely on. Port behaviour and registers are in
 Arjuno-SPE interface, and the design itself is in Arjuno-SPE design plan.
 
-The layout figures below come from run release-1, the release run of release 1.0
-(``make signoff`` in a fresh clone of commit 25413c1 with no build folder, RTL of
+The layout figures below come from run signoff-7, the whole run of release 1.1
+(``make signoff`` from an empty build folder with the flow of commit c15b827, RTL of
 dd0c786), and each table names the run again. The ECO stage only swaps cells
 between threshold flavours and leaves the clock network, the wires and the pins
-as they are. Release 1.0 is not signed off: port register skew, clock slew and
-data slew are still open. Figures that rest on the typical-only SRAM Liberty views are
+as they are. Figures that rest on the typical-only SRAM Liberty views are
 marked as estimates.
 
 
@@ -23,7 +22,7 @@ Outline, layers and blockages
 
 The block uses M1 to M7 and the vias between them. The cost-reduced stack has
 no M8, M9, V7 or V8, and the block's GDS has no shape above M7 (own script
-check-gds-layers in run release-1: 0 of 40,807,645 shapes). Signals route on
+check-gds-layers in run signoff-7: 0 of 40,841,348 shapes). Signals route on
 M2 to M7.
 
 The abstract LEF obstructs the whole outline, from (0, 0) to (281.34, 189), on
@@ -39,7 +38,7 @@ Pins
 ====
 
 The pins are placed by ``flow/scripts/place_pins.py`` and read here from the
-final LEF of run release-1 (401 pins). Each signal pin is a 0.024 x 0.5 um
+final LEF of run signoff-7 (401 pins). Each signal pin is a 0.024 x 0.5 um
 rectangle on the die edge, on the routing track grid, at least 0.384 um from
 its neighbour. Positions are pin centres in um from the lower-left corner: y on
 the west and east edges, x on the north edge. Bus bit 0 sits at the lower
@@ -167,7 +166,7 @@ register clock pins with the 5% derates of the constraints (own script
 clock-report). The mean is the one that the sign-off command measures and that
 every port budget counts from (see Port budgets).
 
-.. list-table:: Insertion delay in ps, run release-1 (release 1.0, after the ECO)
+.. list-table:: Insertion delay in ps, run signoff-7 (release 1.1, after the ECO)
    :header-rows: 1
    :widths: 34 12 12 12 30
 
@@ -177,53 +176,53 @@ every port budget counts from (see Port budgets).
      - FF
      - limit
    * - ``clk``, latest register
-     - 320.2
-     - 256.4
-     - 224.0
+     - 308.8
+     - 251.4
+     - 222.2
      - 350
    * - ``clk``, earliest register
-     - 174.1
-     - 140.8
-     - 122.6
+     - 175.7
+     - 139.7
+     - 121.2
      -
    * - ``clk``, mean (port reference)
-     - 247.3
-     - 198.6
-     - 173.9
+     - 245.8
+     - 197.1
+     - 172.4
      -
    * - ``clk``, port registers from the mean
-     - 48.3
-     - 38.2
-     - 33.2
-     - 45.5, missed at SS on 3 of 355
+     - 38.5
+     - 34.4
+     - 32.3
+     - 45.5
    * - ``clk_axi``, latest register
-     - 296.2
-     - 233.8
-     - 200.8
+     - 289.7
+     - 228.3
+     - 195.8
      - 420
    * - ``clk_axi``, earliest register
-     - 189.2
-     - 151.3
-     - 131.6
+     - 186.7
+     - 148.7
+     - 129.0
      -
    * - ``clk_axi``, mean (port reference)
-     - 242.6
-     - 192.1
-     - 165.8
+     - 238.4
+     - 188.3
+     - 162.3
      -
    * - ``clk_axi``, port registers from the mean
-     - 38.6
-     - 29.1
-     - 24.3
+     - 37.7
+     - 28.5
+     - 23.6
      - 90.9
 
 The latest and earliest registers are from the own script clock-report, the
 means and the port register spread from the sign-off command's clocks check.
-The mean over all ``clk`` registers in the clock report is 267.4 ps at SS; the
-port reference is the mean over the port registers alone. At SS three port
-registers (``u_solver/record_high[241]_reg`` and two more) sit up to 48.3 ps
-from that mean, against 45.5 ps. One set of extraction rules serves SS and FF.
-On the cts-1 tree (run signoff-2) the latest ``clk`` register was at 546.2 ps.
+The mean over all ``clk`` registers in the clock report is 265.7 ps at SS; the
+port reference is the mean over the port registers alone. The port register
+farthest from that mean is ``u_stats/record_held[74]_reg`` at every corner.
+One set of extraction rules serves SS and FF. On the cts-1 tree (run signoff-2)
+the latest ``clk`` register was at 546.2 ps.
 
 
 Port budgets
@@ -273,13 +272,13 @@ the budgets move with the tree at every corner.
      - 0
 
 For example, at SS the block's ``clk`` port registers see an edge on average
-247.2 ps after it enters the ``clk`` pin. A pixel input launched by that edge
-must reach the pin within 410 ps of the mean arrival, that is 657.2 ps after
-the edge at the ``clk`` pin, and it must not change earlier than 247.2 ps after
+245.8 ps after it enters the ``clk`` pin. A pixel input launched by that edge
+must reach the pin within 410 ps of the mean arrival, that is 655.8 ps after
+the edge at the ``clk`` pin, and it must not change earlier than 245.8 ps after
 it. If the front end's own registers see the same edge at a latency L, its
-clock-to-output and wire must fit in 410 + 247.2 - L ps. In the other direction,
+clock-to-output and wire must fit in 410 + 245.8 - L ps. In the other direction,
 the block's pixel outputs are valid by 909 - 360 = 549 ps after the mean arrival
-(796.2 ps after the pin edge at SS), and the tone mapper has 360 + L - 247.2 ps
+(794.8 ps after the pin edge at SS), and the tone mapper has 360 + L - 245.8 ps
 less its setup and uncertainty. ``axi_phase`` gets the AXI share (1,000 of
 1,818 ps) scaled to ``clk``, because the AXI master samples it on ``clk``.
 
@@ -291,11 +290,12 @@ synchronizer and to the handshake outputs that it forces low are bounded to
 ``BUFx4_ASAP7_75t_L`` and every output as loaded with 5 fF, in both modes. The
 processor's drivers and loads must be no weaker and no heavier.
 
-In run release-1 the budgets are met in setup and hold in both modes at every
-corner. The tightest is shift hold at FF on the AXI write inputs into
-``u_axi_regs`` (+1.2 ps on ``s_axi_awaddr[9]``), because the shift budget lets
-an input change at 0 ns, so a tester must not drive those inputs earlier than
-the mean arrival.
+In run signoff-7 the budgets are met in setup and hold in both modes at every
+corner. The AXI write inputs into ``u_axi_regs`` have the least hold margin of
+the inputs in shift mode (they missed by 2.0 ps at FF in run signoff-6 and are
+now repaired for it), because the shift budget lets an input change at 0 ns
+while those registers are clocked through the divider. A tester must not drive
+those inputs earlier than the mean arrival.
 
 
 The AXI phase
@@ -309,7 +309,7 @@ only at the ``clk`` edges that end a cycle with ``axi_phase`` high. Its paths to
 and from the block are then two-cycle paths of 1,818 ps, and its constraints
 must say so (a multicycle of 2 for setup and 1 for hold on ``clk``). Note that
 the block's AXI registers are clocked by ``clk_axi``, whose mean arrival is
-4.6 ps earlier than that of ``clk`` at SS (table above). A master with its own
+7.4 ps earlier than that of ``clk`` at SS (table above). A master with its own
 divide-by-two can instead align its divider to ``axi_phase``.
 
 While ``rst_n`` holds the block in reset, the divider is stopped and
@@ -424,7 +424,7 @@ ends, and the processor's drop up to the strap ends adds to it. So the
 processor must hold its own drop to the strap ends within what the chip's
 budget leaves after the block's 3%.
 
-.. list-table:: Power and static drop, run release-1, TT, workload run of the bench
+.. list-table:: Power and static drop, run signoff-7, TT, workload run of the bench
    :header-rows: 1
    :widths: 56 22 22
 
@@ -432,25 +432,25 @@ budget leaves after the block's 3%.
      - value
      - limit
    * - total power (``+test=workload +case=adaptive_k8``)
-     - 42.22 mW
+     - 42.32 mW
      -
    * - of which SRAM macros (estimate)
-     - 19.53 mW
+     - 19.52 mW
      -
    * - of which clock network
-     - 8.96 mW
+     - 9.05 mW
      -
    * - of which registers
-     - 7.23 mW
+     - 7.22 mW
      -
    * - of which other logic
-     - 6.50 mW
+     - 6.51 mW
      -
    * - supply current at 0.7 V (estimate)
      - 60 mA
      -
    * - worst static drop on ``VDD`` (estimate)
-     - 1.66% (11.6 mV)
+     - 1.67% (11.7 mV)
      - 3%
    * - worst static drop on ``VSS`` (estimate)
      - 1.38% (9.7 mV)
@@ -472,16 +472,16 @@ a session with that corner's libraries alone, and the SDC of both modes. The
 kit's SRAM views are typical only and stand in at every corner, so each model is
 an estimate, and its library ``comment`` in the header says so. The view check
 (``flow/scripts/check_views.py``) fails a model without that comment. The
-views of run release-1 carry it, and the view check passes on them (43 checks).
+views of run signoff-7 carry it, and the view check passes on them (43 checks).
 
 
 Test mode and scan
 ==================
 
 The block is full scan with 16 chains, from ``scan_in[i]`` to ``scan_out[i]``.
-On the route-2 database chains 0, 2 to 14 hold 819 flops and return the shifted
+On the final database chains 0, 2 to 14 hold 819 flops and return the shifted
 pattern inverted, and chains 1, 3 to 15 hold 820 and return it true, 13,112
-flops in all (own script scan-shift in run release-1). For shift, the tester
+flops in all (own script scan-shift in run signoff-7). For shift, the tester
 holds ``test_mode`` at 1, ``scan_en`` at 1 and ``rst_n`` high, and runs ``clk``
 at up to 100 MHz. With ``test_mode`` at 1 the AXI clock equals ``clk``,
 and all chains shift on the one clock. ``scan_en`` also opens the clock gates.

@@ -1039,6 +1039,11 @@ on ``clk`` is 42.3 ps at SS and the worst clock-pin slew 24.1 ps at TT, both wit
 limits; the latest ``clk`` register is at 302.0, 242.5 and 215.1 ps and the latest ``clk_axi``
 register at 293.4, 231.9 and 199.3 ps at SS, TT and FF; the macros lead by -6.4 to +56.9 ps;
 and the block holds 6,942 hold buffers, over the 6,700 budget, which is not corrected again.
+Release 1.1 (run signoff-7) builds the same tree and changes only the global route, so its
+figures differ from signoff-6's by routing alone: the latest ``clk`` register is at 308.8,
+251.4 and 222.2 ps and the latest ``clk_axi`` register at 289.7, 228.3 and 195.8 ps at SS, TT
+and FF, port register skew on ``clk`` is 38.5 ps at SS, the macros lead by -17.6 to +59.6 ps,
+and the block holds 6,972 hold buffers.
 
 LVT is the main flavour (flops, most logic). SLVT is used on the clock tree, on
 critical paths, on the drivers of the few routed nets over the slew limit, and

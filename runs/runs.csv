@@ -39,3 +39,5 @@ gpl-time,dd0c786,global placement,,,,,not routed,,"timing of the global-placemen
 signoff-6,dd0c786,sign-off,6.92,,-2.01,0,0 router violations,,"make signoff THREADS=14 SIGNOFF_ARGS=--record in a fresh clone of 48aacaf (tree step and global route of trial cts-7) with no build folder: SIGNOFF FAIL, 25 checks pass; every clock item passes (port skew 42.3 ps, clock slew 24.1 ps; the clocks row asked to be removed); shift hold at FF -2.0 ps on s_axi_awaddr[6] and [9] (release-1 +1.2 ps); electrical open with 31 slew pins, all loads of net10314 (worst 0.399 ns at SS); global route +4.58/+15.17 ps, ECO from -89.9 ps and 32 slew pins; 832,540 um; power 42.29 mW, IR 1.67% (record runs/signoff-6.rst)"
 eco-7,dd0c786,eco,,,,0,278 violations (stopped),,"trial on a copy of signoff-6's build: two HB1 delay cells at the two failing shift-hold D pins and one BUFx6f for the 31 east loads of net10314, the 6 changed nets routed alone (ECO_REROUTE=changed, no access check, 8 threads); DRT-1231 at a scan-enable pin of an untouched net in attempts 1 and 2, attempt 3 held at 278 violations from its fifth iteration; stopped 56 min after the stage started (record runs/eco-7.rst)"
 groute-9,dd0c786,global route,5.89,,13.74,0,not routed,30276,"trial on signoff-6's tree (copy of its build through the tree step, make groute THREADS=14): 93 nets with more than 40 loads over 40 um or more split with a buffer for the far half, AXI input hold held 23 ps early; +5.89/+13.74 ps on estimates (signoff-6 +4.58/+15.17), no overflow; net10314 31 loads at 74.6 ps (was 62 at 175.7); a far half of 33 loads over 100.8 x 32.1 um read 214.4 ps, so the committed stage (c15b827) splits by the estimate over 130 ps in up to three passes (runs/groute-9.rst)"
+signoff-7,dd0c786,sign-off,5.09,,4.46,0,0 router violations,,"empty build folder, make cts THREADS=14 at d63cb18, then make signoff THREADS=14 SIGNOFF_ARGS=--record at c15b827 (global route splits wide nets and holds the AXI input hold 23 ps early; stages before it equal signoff-6's): SIGNOFF FAIL with 27 checks passing, failed only on the stale electrical pending row; slack met everywhere (setup +5.1 ps func SS, hold +4.5 ps func and shift FF), 0 slew pins (worst 0.295 ns); global route 134 nets split, -3.68/+15.15 ps; ECO from -53.0 ps and 0 slew pins, 279 SLVT and 5 RVT swaps; 834,030 um; power 42.32 mW, IR 1.67%; every own script passes (record runs/signoff-7.rst)"
+release-2,dd0c786,sign-off,5.09,,4.46,0,0 router violations,,"signoff run signoff/arjuno_spe.toml --release -j 11 --out build/signoff/release on the build of signoff-7 with signoff/pending removed: SIGNOFF PASS arjuno_spe, 29 checks pass (record compares with runs/signoff.csv of signoff-7); release 1.1 (status lines runs/release-2.txt)"

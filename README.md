@@ -10,7 +10,7 @@ stack (M8, M9, V7 and V8 removed), clocked at 1.1 GHz, with eleven SRAM macros.
 
 ![routed layout](runs/layout_routed.png)
 
-The picture is the routed block (the final database of the release run release-1, `make
+The picture is the routed block (the final database of run signoff-7, release 1.1, `make
 picture-routed`): the signal wires by layer (M2 and M3 dotted blue and green, M4 and M5 dotted
 yellow and red, M6 violet, M7 white) with the supply straps left out, the statistics and matrix
 macro pairs in the south band and the set memory on the north edge. The placed design is in
@@ -20,58 +20,67 @@ The design is described in `doc/plan.rst` (specification, floorplan and clocking
 `doc/interface.rst` (ports, registers, collision rules), `doc/integration.rst` (what the SoC must do)
 and `doc/design_review.rst` (review findings and the tests that cover them).
 
+## Release 1.1
+
+Release 1.1 is the flow of commit c15b827 on the frozen RTL. Its whole run, signoff-7
+(`runs/signoff-7.rst`, status lines in `runs/signoff-7.txt`), started from an empty build
+folder, ran the stages up to the tree step at d63cb18 (same inputs) and everything from the
+global route on at c15b827, at 14 threads. `make signoff` ended in SIGNOFF FAIL on one item
+only: the electrical pending row, which the command asked to remove because nothing under it
+failed. Every other check passed, slack at every mode and corner among them, and every own
+script passed. With the row removed, `signoff run signoff/arjuno_spe.toml --release` on the
+same build (run release-2, status lines in `runs/release-2.txt`) ended in **SIGNOFF PASS**:
+29 checks pass, the record check among them, which compares the figures with
+`runs/signoff.csv` as signoff-7 wrote it. `signoff/pending` is removed, since nothing is
+pending. **Release 1.1 is signed off.** A `make signoff` from a clean checkout without the
+pending row has not been run as one call; detailed routing does not repeat exactly from run to
+run (see Open), so its figures may differ slightly from these.
+
+The release's changes over 1.0 are in the tree step (commit 48aacaf: far registers grouped with
+a buffer each, late clock gates tapped through a tap buffer) and in the global route (commit
+c15b827: nets with many loads over a wide box are split with a buffer for the far half, and the
+AXI inputs' hold is repaired 23 ps early so that the shift-mode check is met, run groute-9).
+
 ## Release 1.0
 
 Release 1.0 is commit 25413c1. Its release run, release-1, is `make signoff THREADS=14
-SIGNOFF_ARGS=--record` in a fresh clone of that commit with no build folder: synthesis, the
-whole layout flow, the views, the sign-off command and the own scripts in one make call, 4 h 03
-min (`runs/release-1.rst`, status lines in `runs/release-1.txt`). It ends in SIGNOFF OPEN: 26
-checks pass, slack among them at every mode and corner, every own script passes, and clocks and
-electrical are open. **Release 1.0 is not signed off.** `signoff run --release` was not run,
-since it allows nothing open.
-
-## Since release 1.0
-
-Commit 48aacaf changes the tree step (far registers grouped with a buffer each, late clock
-gates tapped up to 120 um away through a tap buffer) and makes the global-route repair aim at
-70% of the slew limit (trial cts-7, `runs/cts-7.rst`). Its whole run from an empty build folder,
-signoff-6 (`runs/signoff-6.rst`, status lines in `runs/signoff-6.txt`), ends in **SIGNOFF
-FAIL**: every clock item passes now (port register skew 42.3 ps against 45.5, clock slew 24.1
-ps against 60), and the clocks row left `signoff/pending`; but shift-mode hold at FF misses by
-2.0 ps on two AXI input ports (`s_axi_awaddr[6]` and `[9]`, which release-1 met by 1.2 ps), and
-electrical stays open with 31 slew pins, all loads of one net. The block is not signed off, and
-no release has been made from this commit.
+SIGNOFF_ARGS=--record` in a fresh clone of that commit with no build folder (4 h 03 min,
+`runs/release-1.rst`). It ended in SIGNOFF OPEN, with clocks and electrical open, and was not
+signed off. The whole run of commit 48aacaf (signoff-6, `runs/signoff-6.rst`) closed the clock
+items and failed on shift-mode hold at two AXI inputs (-2.0 ps at FF), with electrical open on
+31 loads of one net.
 
 ## Targets and results
 
 Each figure names the run that made it, and `runs/runs.csv` gives each run's RTL commit (all of
-them dd0c786, the frozen RTL). The sign-off figures are those of signoff-6, the latest whole
-run from an empty build folder (commit 48aacaf); release 1.0's are in `runs/release-1.rst`.
+them dd0c786, the frozen RTL). The sign-off figures are those of signoff-7, the whole run of
+release 1.1 (commit c15b827); release 1.0's are in `runs/release-1.rst` and signoff-6's in
+`runs/signoff-6.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput within a line | at least 366 Mpixel/s | 366.7 Mpixel/s | signoff-6 (bench, test=workload) |
-| pixel latency | at most 12 cycles | 11 cycles, the same for every pixel | signoff-6 (bench) |
-| bench runs | all pass | 12 of 12 | signoff-6 |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 caught; two survivors listed under Open | signoff-6 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | signoff-6 |
-| cells | about 49,000 (ceiling 98,000) | 88,383 after synthesis, 98,233 logic cells routed | signoff-6; vt-share |
-| setup and hold slack at global route, both corners | 0 | +4.58 ps setup, +15.17 ps hold (estimates) | signoff-6 (global-route log) |
-| setup and hold slack after detailed routing, own extraction | 0 | -89.9 ps setup and -1.2 ps hold at SS, +2.1 ps hold at FF, 32 pins over the slew limit (release-1: -86.2 ps, 100 pins) | signoff-6 (ECO log) |
-| setup and hold slack after the ECO stage, own extraction | 0 | +2.9 ps setup at SS, +7.9 ps hold at FF; shift hold -1.8 ps at FF after 87 RVT swaps, with no cell left to swap; 32 pins over the slew limit | signoff-6 (ECO log) |
-| setup and hold slack in sign-off, every mode and corner | 0 | setup +6.9 ps (func SS), hold +6.3 ps (func FF); **shift hold -2.0 ps at FF** on 2 of 27,940 endpoints (release-1: met, +1.2 ps) | signoff-6 |
-| gate-level simulation, equivalence, LVS, routing, DRC, IR drop, power grid | pass | pass (DRC on the 111 of 551 windows that the command draws) | signoff-6 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack fails (shift hold), electrical open, and clocks fail only on its pending row, which is now removed (release-1: SIGNOFF OPEN) | signoff-6 |
-| port register skew on `clk`, clock slew | 45.5 ps, 60 ps | 42.3 ps at SS; 24.1 ps at TT (release-1: 48.3 ps on 3 of 355 port registers, 63.3 ps on 2 pins) | signoff-6 |
-| data slew | 0.32 ns | 31 pins over at each corner, all loads of one net (worst 0.399 ns at SS, 0.419 ns at FF) | signoff-6 |
-| power at TT on the workload | | 42.29 mW | signoff-6 |
-| insertion delay, clk / through the divider | 350 / 420 ps | 302.0 / 293.4 ps at SS, 242.5 / 231.9 at TT, 215.1 / 199.3 at FF (latest register) | signoff-6, clock report |
-| SRAM clock lead on the `clk` mean (R13) | about 50 ps at SS | +56.9 ps (`u_matrix_ram_5`) and +27.4 ps (`u_matrix_ram_4`); the other nine -6.4 to +19.4 ps | signoff-6, clock report |
-| hold cells (R13) | 6,700 (corrected from 300) | 6,942 on the routed block (6,940 HB delay cells and 2 buffers), over the budget (release-1: 6,648) | signoff-6, clock report |
-| SLVT share | at most 25% of logic cells | 2.74% of 98,233 logic cells (fill, tap and decap left out), 4.47% by area | vt-share in signoff-6 |
-| static IR drop | 3% per rail | 1.67% on VDD, 1.38% on VSS | signoff-6 |
-| outline | 1.5:1 at 54% utilization | 1.5:1 at 54% at floorplan; die 53,173 um2 (goal at most 53,300) | check-floorplan; signoff-6 |
-| routing layers | M2 to M7, nothing above M7 | routed on M2 to M7, 0 router violations, 832,540 um; nothing above M7 in the GDS (40,831,708 shapes) | signoff-6, check-gds-layers |
+| throughput within a line | at least 366 Mpixel/s | 366.7 Mpixel/s | signoff-7 (bench, test=workload) |
+| pixel latency | at most 12 cycles | 11 cycles, the same for every pixel | signoff-7 (bench) |
+| bench runs | all pass | 12 of 12 | signoff-7 |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 caught; two survivors listed under Open | signoff-7 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | signoff-7 |
+| cells | about 49,000 (ceiling 98,000) | 88,383 after synthesis, 98,380 logic cells routed | signoff-7; vt-share |
+| setup and hold slack at global route, both corners | 0 | -3.68 ps setup, +15.15 ps hold (estimates) | signoff-7 (global-route log) |
+| setup and hold slack after detailed routing, own extraction | 0 | -53.0 ps setup at SS, +1.4 ps hold at FF, 0 pins over the slew limit (signoff-6: -89.9 ps, 32 pins) | signoff-7 (ECO log) |
+| setup and hold slack after the ECO stage, own extraction | 0 | +2.5 ps setup at SS, +5.3 ps hold at FF (279 SLVT and 5 RVT swaps); shift hold +5.3 ps at FF with no swap | signoff-7 (ECO log) |
+| setup and hold slack in sign-off, every mode and corner | 0 | setup +5.1 ps (func SS), hold +4.5 ps (func and shift FF) | signoff-7 |
+| gate-level simulation, equivalence, LVS, routing, DRC, IR drop, power grid | pass | pass (DRC on the 111 of 551 windows that the command draws) | signoff-7 |
+| sign-off verdict | SIGNOFF PASS | `make signoff`: SIGNOFF FAIL with 27 checks passing, failed only on the stale electrical pending row; `--release` on the same build after removing it: **SIGNOFF PASS**, 29 checks | signoff-7, release-2 |
+| port register skew on `clk`, clock slew | 45.5 ps, 60 ps | 38.5 ps at SS; 24.1 ps at TT | signoff-7 |
+| data slew | 0.32 ns | 0 pins over; worst 0.295 ns at SS (signoff-6: 31 pins, 0.399 ns) | signoff-7 |
+| power at TT on the workload | | 42.32 mW | signoff-7 |
+| insertion delay, clk / through the divider | 350 / 420 ps | 308.8 / 289.7 ps at SS, 251.4 / 228.3 at TT, 222.2 / 195.8 at FF (latest register) | signoff-7, clock report |
+| SRAM clock lead on the `clk` mean (R13) | about 50 ps at SS | +59.6 ps (`u_matrix_ram_5`) and +30.5 ps (`u_matrix_ram_4`); the other nine -17.6 to +6.9 ps | signoff-7, clock report |
+| hold cells (R13) | 6,700 (corrected from 300) | 6,972 on the routed block (6,970 HB delay cells and 2 buffers), over the budget (signoff-6: 6,942; release-1: 6,648) | signoff-7, clock report |
+| SLVT share | at most 25% of logic cells | 2.69% of 98,380 logic cells (fill, tap and decap left out), 4.45% by area | vt-share in signoff-7 |
+| static IR drop | 3% per rail | 1.67% on VDD, 1.38% on VSS | signoff-7 |
+| outline | 1.5:1 at 54% utilization | 1.5:1 at 54% at floorplan; die 53,173 um2 (goal at most 53,300) | check-floorplan; signoff-7 |
+| routing layers | M2 to M7, nothing above M7 | routed on M2 to M7, 0 router violations, 834,030 um; nothing above M7 in the GDS (40,841,348 shapes) | signoff-7, check-gds-layers |
 
 ## Tools and commands
 
@@ -160,6 +169,14 @@ placement, so it was not taken.
   step groups far registers with a buffer each and taps late clock gates up to 120 um away
   through a tap buffer (trial cts-7); port register skew on `clk` is 42.3 ps at SS (limit 45.5,
   48.3 in release-1) and clock-pin slew 24.1 ps at TT (limit 60, 63.3 in release-1).
+- Slack and data slew closed in sign-off (signoff-7, commit c15b827). The global route splits
+  nets with more than 20 loads over a box of 40 um or more that read over 130 ps there, giving
+  the far half of the loads a buffer of its own, because such nets routed at up to 2.44 times
+  their estimate (`net10314`: 176 ps estimated, 429 ps routed); 134 nets were split. It also
+  repairs the AXI inputs' hold 23 ps early, the gap between the `clk_axi` and `clk` means at
+  FF, since shift mode times these inputs against `clk` and no stage saw that check (run
+  groute-9). Shift hold at FF went from -2.0 ps to +4.5 ps, and the pins over the slew limit
+  from 31 to 0 (worst 0.295 ns).
 - Own scripts for the scan shift through every chain, GDS layers, SLVT share and clock report,
   each seen to fail on a bad input.
 - The configuration copy under `axi_rst_n` (second review, C3): `make copy-check` binds a checker
@@ -173,32 +190,9 @@ placement, so it was not taken.
 
 ## Open
 
-The block is not signed off: release 1.0 ends in SIGNOFF OPEN and the latest whole run,
-signoff-6 (commit 48aacaf), in SIGNOFF FAIL. The open sign-off items of the current flow are
-listed in `signoff/pending`, each with its best figure and cause. In short:
+Release 1.1 is signed off (run release-2), and nothing is pending. What stays open is outside
+the sign-off verdict:
 
-- Slack (not pending, so the verdict is FAIL): shift-mode hold at FF misses by 2.0 ps on
-  `s_axi_awaddr[6]` to `u_axi_regs/write_window_address[4]_reg/D` and by 1.3 ps on
-  `s_axi_awaddr[9]` to `write_window_address[7]_reg/D` in signoff-6 (release-1 met the same
-  kind of path by 1.2 ps). The port budget counts from the register nearest the mean clock
-  arrival (158.7 ps at FF), while these registers are clocked through the divider, the AXI
-  register gate and a far-register buffer at 196.9 ps; every cell on the data path is RVT
-  already, so the ECO stage's threshold swaps have nothing left, and no stage repairs shift-mode
-  hold before routing. In the functional mode the same ports keep 21 ps of hold and 45.7 ps of
-  setup.
-- Data slew: 31 pins over 0.32 ns at every corner in signoff-6 (worst 0.399 ns at SS, 0.419 ns
-  at FF), all loads of one net, `net10314`: a BUFx10 placement buffer drives 61 loads over 60 x
-  16 um, and the extraction gives the net 10.3 kohm of wire resistance, taking 42 ps of slew at
-  the driver to 429 ps at the far loads (release-1: 34 pins, this net's loads among them). The
-  global route's 30% slew margin cut the slew pins before the ECO from 100 to 32 but did not
-  reach this net, whose estimate there stays under the margin. A buffer after routing changes
-  nets, and no ECO route of changed nets has converged: routing every net again made setup 22
-  ps worse (eco-2), routing the changed nets over the kept wires stopped at 280 violations
-  (eco-3), and routing 38 changed nets alone stopped on DRT-1231 at scan-enable pins of
-  untouched nets (eco-5). Trial eco-7 (`runs/eco-7.rst`) tried the smallest fix for both open
-  items on signoff-6's database (two delay cells and one buffer, 6 changed nets): it stopped on
-  DRT-1231 twice and then held at 278 router violations, so both misses are to be mended
-  before routing.
 - Detailed routing does not repeat at a fixed thread count: release-1 and route-2 ran the same
   global route at 14 threads and differ by 30 um of wire, 22 ps of setup before the ECO and 32
   slew pins. Figures from a stage-by-stage build therefore need a run from an empty build folder
@@ -206,28 +200,30 @@ listed in `signoff/pending`, each with its best figure and cause. In short:
 - The ECO stage does not time the TT corner. The flow's other shift-mode analyses (floorplan check,
   views) read the kit's clock-gate views, whose gated-clock condition makes OpenSTA stop the
   shift clock at every clock gate (`runs/eco-6.rst`).
-- The SRAM clocks lead the register mean by +56.9 and +27.4 ps at SS in signoff-6
-  (`u_matrix_ram_5`, `u_matrix_ram_4`; release-1 +59.3 and +30.2), the other nine by -6.4 to
-  +19.4 ps, against the plan's 50 ps, because the tree step's tap search misses its targets by
+- The SRAM clocks lead the register mean by +59.6 and +30.5 ps at SS in signoff-7
+  (`u_matrix_ram_5`, `u_matrix_ram_4`; signoff-6 +56.9 and +27.4), the other nine by -17.6 to
+  +6.9 ps, against the plan's 50 ps, because the tree step's tap search misses its targets by
   28 to 61 ps on its own estimate. The clock report shows the lead and does not judge it; hold
   at the SRAM inputs is met in sign-off (an estimate, since the SRAM views are typical only), at
   the cost of the 54 hold buffers that reach an SRAM input (15 in release-1).
-- Hold cells: 6,942 in signoff-6 against the budget of 6,700, which was set from release-1's
-  6,648; the clock report lists the count and does not judge it. The budget is not corrected
-  again here.
-- Setup at global route is 68 ps more optimistic than on the extraction of the detailed route
-  (groute-8 against route-2), about 90 ps in release-1 and 94 ps in signoff-6 (+4.58 against
-  -89.9 ps); the global route's setup margin is not set from it, and the ECO stage's threshold
-  swaps carry that gap.
-- CI took 1,702 s at the last landing against an aim of 20 minutes. Global placement is three
-  quarters of it, and 79% of the stage is its first timing-driven pass, mostly the resizer's
-  first rebuffering of the netlist, which runs wherever the pass is put (run gpl-time); what is
-  left for the aim changes the placement that every later stage starts from and needs a whole
-  run to judge.
+- Hold cells: 6,972 in signoff-7 (6,942 in signoff-6) against the budget of 6,700, which was
+  set from release-1's 6,648; the clock report lists the count and does not judge it. The
+  budget is not corrected again here.
+- Setup at global route is more optimistic than on the extraction of the detailed route: 68 ps
+  (groute-8 against route-2), about 90 ps in release-1, 94 ps in signoff-6 and 49 ps in
+  signoff-7 (-3.68 against -53.0 ps). The global route's setup margin is not set from it, and
+  the ECO stage's threshold swaps carry that gap (279 swaps in signoff-7). The global route of
+  signoff-7 ended at -3.68 ps on a path through two split buffers (`runs/signoff-7.rst`).
+- CI took 1,830 s at the last landing (1,702 s at the one before) against an aim of 20
+  minutes. Global placement is three quarters of it, and 79% of the stage is its first
+  timing-driven pass, mostly the resizer's first rebuffering of the netlist, which runs wherever
+  the pass is put and does not change when the scan enable is kept out of it (run gpl-time,
+  variants C to E); what is left for the aim changes the placement that every later stage
+  starts from and needs a whole run to judge.
 - The cell count is above the 49,000 estimate (see the plan's Sizes section).
 - Two mutants survive the bench. Neither changes any port in any bench run, checked by hashing every
   port in every cycle on the mutated netlist: the former's result valid losing its reset (the core
   reset lasts at least seven cycles, and the flag is 0 by then either way), and the Gram exponent
   step writing intermediate values (the last write, which is the one used, is right).
 - The bench's twelve runs take 33 to 48 s, over the sign-off command's 40 s guide on a loaded
-  machine (48 s in signoff-1).
+  machine (48 s in signoff-1, 45 s in signoff-7).
