@@ -22,7 +22,8 @@ and `doc/design_review.rst` (review findings and the tests that cover them).
 
 ## Release 1.1
 
-Release 1.1 is the flow of commit c15b827 on the frozen RTL. Its whole run, signoff-7
+Release 1.1 is commit cf1f8a1: the flow of commit c15b827 on the frozen RTL (one comment line
+of the global-route script reworded since), with its records and without the pending list. Its whole run, signoff-7
 (`runs/signoff-7.rst`, status lines in `runs/signoff-7.txt`), started from an empty build
 folder, ran the stages up to the tree step at d63cb18 (same inputs) and everything from the
 global route on at c15b827, at 14 threads. `make signoff` ended in SIGNOFF FAIL on one item
