@@ -49,7 +49,32 @@ design area 29,016 um2):
   setup, -8.87 ps hold, 29,016 um2). The make call took 1,659 s. The high-fanout scan enable
   is not what makes the first rebuffering slow.
 
-The time is in the first rebuffering, whenever it runs; moving the timing-driven points does
-not remove it. What is left for CI's aim changes the placement that every later stage starts
-from (placement without timing-driven mode, or buffering before placement), and so needs a
-whole layout run and sign-off to judge; it was not tried here.
+Where the rebuffering spends its time (signoff-7's scan database, commit 29dd6f6's script, two
+threads, under ``perf record -e cpu-clock -F 200``; thirty stack samples with gdb, one every 8 to
+15 s, during the rebuffering table): the table's rate falls from 8,400 driver pins in 32 to 38 s
+at the start to 8,400 pins in 508 s at the end, where it removes 2,721 buffers; 16 of the 30
+samples are in ``EstimateParasitics::updateParasitics`` calling ``Sta::delaysInvalidFromFanin``,
+which walks every pin connected to a net (``connectedPinIterator``), and 6 in
+``Rebuffer::importBufferTree``. The flat profile of the rebuffering window: ``_int_malloc``
+17.5%, ``dbNetITermItr::size`` 15.6%, ``_Rb_tree_increment`` 11.9%, ``dbNetwork::id`` 11.6%,
+``malloc_consolidate`` 5.3%, all of them the pin sets of those walks. The slow part is therefore
+the rebuffering taking the synthesised buffer trees apart (ABC's fanout buffering and ``insbuf``
+leave 5,303 buffers): each removal merges a tree into its net, and every later step walks the
+merged net pin by pin.
+
+* F, on the same database, ``remove_buffers`` before ``global_placement`` (what the flow scripts of the installed
+  OpenROAD flow do before a timing-driven placement): 5,303 buffers removed, the first pass's
+  ``repair_design`` inserts 2,489 buffers in 556 nets (baseline 274 in 100), and its rebuffering
+  takes 41 s (84,556 driver pins; 2,485 buffers removed, 6,323 inserted). The stage took 503 s
+  at two threads against 1,273 s. Placement finished at iteration 757, HPWL 5.884138e+05 um
+  (baseline 6.027068e+05), placed cell area 14,054 um2 (14,071), routability congestion 1.1809
+  (1.1642). After the stitching and ``place.tcl`` (4 threads): repair started at -169.1 ps over
+  333 endpoints (baseline -96.1 ps over 78) and ended at +0.03 ps with 353 cells resized (275 VT)
+  against 171 (137 VT); after detailed placement worst setup -3.29 ps (TNS -11.88 ps), hold -8.25
+  ps, design area 29,006 um2, legalised HPWL 638,574 um (baseline -0.97 ps, -0.97 ps, -8.87 ps,
+  29,016 um2, 651,829 um). Taken into the flow (commit e78f678): the later stages repair on their
+  own estimates, and the whole run that judges it is recorded beside the other sign-off runs.
+
+The time was in the first rebuffering, whenever it ran; moving the timing-driven points does
+not remove it; removing the synthesised buffers first does. Any such change moves the placement
+that every later stage starts from, so it is judged by a whole layout run and sign-off.
