@@ -24,7 +24,7 @@ export SDC_FUNC := flow/sdc/arjuno_spe_func.sdc
 OPENROAD_RUN = $(OPENROAD) -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON = $(OPENROAD) -python -exit
 
-.PHONY: kit synth cells floorplan pdn place cts groute route eco final gds check-floorplan check-floorplan-func check-floorplan-shift picture picture-routed power-sources FORCE
+.PHONY: kit synth cells floorplan pdn place cts groute route eco final gds check-floorplan check-floorplan-func check-floorplan-shift check-grid-vdd check-grid-vss picture picture-routed power-sources FORCE
 
 # Content stamps
 # A stage reruns when the content of its scripts or settings changes, not on a touch.
@@ -152,14 +152,19 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.sha $(FLOW_DIR)/final.odb
 
 # checks and picture
 # The two modes are checked in sessions of their own, which run side by side under make -j.
-check-floorplan: check-floorplan-func check-floorplan-shift
+# The two modes and the two supply nets are checked in four sessions side by side.
+check-floorplan: check-floorplan-func check-floorplan-shift check-grid-vdd check-grid-vss
 
 check-floorplan-func: $(FLOW_DIR)/placed.odb
 	$(OPENROAD_RUN) -log $(FLOW_DIR)/logs/check_floorplan_func.log $(SCRIPTS)/check_floorplan.tcl
 
 check-floorplan-shift: $(FLOW_DIR)/placed.odb
-	CHECK_SDC=flow/sdc/arjuno_spe_shift.sdc CHECK_ENDPOINTS=0 CHECK_GRID=0 \
+	CHECK_SDC=flow/sdc/arjuno_spe_shift.sdc CHECK_ENDPOINTS=0 \
 	  $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/check_floorplan_shift.log $(SCRIPTS)/check_floorplan.tcl
+
+check-grid-vdd check-grid-vss: check-grid-%: $(FLOW_DIR)/placed.odb
+	CHECK_NET=$(shell echo $* | tr a-z A-Z) \
+	  $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/check_grid_$*.log $(SCRIPTS)/check_grid.tcl
 
 picture: runs/layout_placed.png
 

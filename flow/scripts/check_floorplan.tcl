@@ -299,14 +299,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The grid does not depend on the mode, so the shift session skips it (about 5 minutes).
-if {![info exists ::env(CHECK_GRID)] || $::env(CHECK_GRID)} {
-  foreach net {VDD VSS} {
-    if {![check_power_grid -net $net]} {
-      fail "$net grid not connected"
-    }
-  }
-}
+# The grid's connection is checked by check_grid.tcl, one net a session beside this one.
 
 # constraints of one mode
 # A name that matches nothing warns while the SDC is read, and check_setup lists

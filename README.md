@@ -118,7 +118,7 @@ placement, so it was not taken.
 | `make copy-check` | the reset run of the testbench with a checker bound into the frame control: no configuration copy while `axi_rst_n` is asserted or being synchronized |
 | `make synth`, `make cells` | flat synthesis, and the count by unit in `runs/cells_by_unit.csv` |
 | `make floorplan pdn place` | floorplan, power grid, scan swap, global placement, chain stitch, repair and detailed placement |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets, in both modes |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets, in both modes, and checks that each supply's grid is connected (four sessions, side by side under `make -j`) |
 | `make picture`, `make picture-routed` | `runs/layout_placed.png` from the placed database, `runs/layout_routed.png` from the final one |
 | `make cts groute route eco final gds` | clock tree with the SRAM and divider taps and its structure check (`flow/scripts/cts.tcl`, `flow/scripts/check_tree.tcl`, runs cts-4 and cts-5), global route with setup and hold repair, detailed route on M2 to M7, the ECO stage (by default threshold-voltage swaps on the routed wires, timed on our extraction: LVT to SLVT for setup and slew, LVT to RVT for hold in both modes; `ECO_MODE=reroute` repairs with sizing and buffers and routes again), fill and the final database, GDS through KLayout |
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, netlists, SPEF, Liberty for SS, TT and FF (each from a session with that corner alone, without the port driving cell), SDC for both modes |
