@@ -16,18 +16,18 @@ Baseline (the flow's command): 1,273 s, and the same final line as release-1 at 
 (iteration 729, overflow 0.0980, HPWL 6.027068e+05 um), so the stage repeats across thread
 counts and does not scale with them (release-1: 25 min at 14 threads; CI: about 24 min at 8).
 
-==========================================================  ===========  ==========
-baseline, seconds from start                                 from         to
-==========================================================  ===========  ==========
-initial placement and Nesterov to overflow 0.634             0            57
-timing-driven pass 1: parasitics and ``repair_design``       57           116
-timing-driven pass 1: before the rebuffering table           116          274
-timing-driven pass 1: rebuffering (84,561 driver pins;       274          1,029
+============================================================  ======  ======
+baseline, seconds from start                                  from    to
+============================================================  ======  ======
+initial placement and Nesterov to overflow 0.634              0       57
+timing-driven pass 1: parasitics and ``repair_design``        57      116
+timing-driven pass 1: before the rebuffering table            116     274
+timing-driven pass 1: rebuffering (84,561 driver pins;        274     1,029
 5,535 buffers removed, 6,368 inserted)
-of which the last 9,000 pins                                 547          1,029
-routability passes (4 global routes, reverted to the first)  1,041        1,089
-timing-driven pass 2 (rebuffering 70 s)                      1,100        1,264
-==========================================================  ===========  ==========
+of which the last 9,000 pins                                  547     1,029
+routability passes (4 global routes, reverted to the first)   1,041   1,089
+timing-driven pass 2 (rebuffering 70 s)                       1,100   1,264
+============================================================  ======  ======
 
 The first timing-driven pass is 79% of the stage, and most of that is the resizer's first
 rebuffering of the synthesised netlist. The routability passes take under a minute.
@@ -72,9 +72,12 @@ merged net pin by pin.
   333 endpoints (baseline -96.1 ps over 78) and ended at +0.03 ps with 353 cells resized (275 VT)
   against 171 (137 VT); after detailed placement worst setup -3.29 ps (TNS -11.88 ps), hold -8.25
   ps, design area 29,006 um2, legalised HPWL 638,574 um (baseline -0.97 ps, -0.97 ps, -8.87 ps,
-  29,016 um2, 651,829 um). Taken into the flow (commit e78f678): the later stages repair on their
-  own estimates, and the whole run that judges it is recorded beside the other sign-off runs.
+  29,016 um2, 651,829 um). Taken into the flow in commit e78f678 and judged by its whole run,
+  signoff-8 (``runs/signoff-8.rst``): better timing at every stage and global placement in 10
+  minutes instead of 22, but sign-off failed on port register skew (51.2 ps at SS against 45.5)
+  and the detailed route kept two spacing markers, so the change was taken out of the flow again.
+  ``.ci/run`` in a fresh clone with it (and the split floorplan check) took 966 s.
 
 The time was in the first rebuffering, whenever it ran; moving the timing-driven points does
-not remove it; removing the synthesised buffers first does. Any such change moves the placement
+not remove it; removing the synthesised buffers first does, at the price of a new placement. Any such change moves the placement
 that every later stage starts from, so it is judged by a whole layout run and sign-off.

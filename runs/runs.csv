@@ -35,9 +35,10 @@ slack-3,dd0c786,sign-off,7.70,,0.96,0,,,"signoff run --only slack -j 4 on the fi
 signoff-5,dd0c786,sign-off,7.70,,0.96,0,0 router violations,,"make signoff THREADS=14 SIGNOFF_ARGS=--record at 3348320 (ECO of eco-6: 305 SLVT and 95 RVT swaps on route-2): SIGNOFF OPEN, 26 checks pass, slack passes for the first time; clocks and electrical open; power 42.22 mW, IR 1.66%; every own script passes (record runs/signoff-5.rst)"
 release-1,dd0c786,sign-off,10.78,,1.20,0,0 router violations,,"release 1.0: make signoff THREADS=14 SIGNOFF_ARGS=--record in a fresh clone of 25413c1 with no build folder, 4 h 03 min: SIGNOFF OPEN, 26 checks pass, clocks (48.3 ps port skew, 63.3 ps clock slew) and electrical (34 slew pins at SS) open; every own script passes; detailed route differs from route-2 at the same thread count (829,311 um, ECO from -86.2 ps and 100 slew pins); record runs/release-1.rst"
 cts-7,dd0c786,clock tree and global route,,,,,not routed,,"trial of tree-step changes on the placed database of release-1 (4 threads, tree check 0 faults): far registers in groups with a buffer each, late gates tapped up to 120 um away through a tap buffer; on global-route estimates at SS record_high latest 326.2 -> 246.2 ps (port mean 246.9), pixel_sof_reg clock slew 48.5 -> 19.2 ps, latest clk register 326.2 -> 301.8 ps; a group buffer input sees 88.4 ps; with a 30% slew margin at global route, make cts groute (11 threads) gives +4.03 ps setup and +15.11 ps hold on its estimates, no overflow; not in the flow, not routed (runs/cts-7.rst, runs/cts-7.diff)"
-gpl-time,dd0c786,global placement,,,,,not routed,,"timing of the global-placement stage line by line on release-1's scan database (2 threads): 1,273 s, the same result as release-1 at 14 threads; the first timing-driven pass takes 79% of it, mostly the resizer's first rebuffering of the netlist (755 s); moving the timing-driven points to {45 20} or {20} saved about 2 min and left -8.86 ps after place.tcl against -0.97; not taken. Profile: the rebuffering takes the 5,303 synthesised buffers apart and walks each merged net pin by pin; variant F (remove_buffers first, taken in e78f678) rebuffers in 41 s, stage 503 s, HPWL 588,414 um (602,707), after place.tcl -3.29 ps setup, -8.25 ps hold, 29,006 um2 (runs/gpl-time.rst)"
+gpl-time,dd0c786,global placement,,,,,not routed,,"timing of the global-placement stage line by line on release-1's scan database (2 threads): 1,273 s, the same result as release-1 at 14 threads; the first timing-driven pass takes 79% of it, mostly the resizer's first rebuffering of the netlist (755 s); moving the timing-driven points to {45 20} or {20} saved about 2 min and left -8.86 ps after place.tcl against -0.97; not taken. Profile: the rebuffering takes the 5,303 synthesised buffers apart and walks each merged net pin by pin; variant F (remove_buffers first, e78f678, taken out again after signoff-8) rebuffers in 41 s, stage 503 s, HPWL 588,414 um (602,707), after place.tcl -3.29 ps setup, -8.25 ps hold, 29,006 um2 (runs/gpl-time.rst)"
 signoff-6,dd0c786,sign-off,6.92,,-2.01,0,0 router violations,,"make signoff THREADS=14 SIGNOFF_ARGS=--record in a fresh clone of 48aacaf (tree step and global route of trial cts-7) with no build folder: SIGNOFF FAIL, 25 checks pass; every clock item passes (port skew 42.3 ps, clock slew 24.1 ps; the clocks row asked to be removed); shift hold at FF -2.0 ps on s_axi_awaddr[6] and [9] (release-1 +1.2 ps); electrical open with 31 slew pins, all loads of net10314 (worst 0.399 ns at SS); global route +4.58/+15.17 ps, ECO from -89.9 ps and 32 slew pins; 832,540 um; power 42.29 mW, IR 1.67% (record runs/signoff-6.rst)"
 eco-7,dd0c786,eco,,,,0,278 violations (stopped),,"trial on a copy of signoff-6's build: two HB1 delay cells at the two failing shift-hold D pins and one BUFx6f for the 31 east loads of net10314, the 6 changed nets routed alone (ECO_REROUTE=changed, no access check, 8 threads); DRT-1231 at a scan-enable pin of an untouched net in attempts 1 and 2, attempt 3 held at 278 violations from its fifth iteration; stopped 56 min after the stage started (record runs/eco-7.rst)"
 groute-9,dd0c786,global route,5.89,,13.74,0,not routed,30276,"trial on signoff-6's tree (copy of its build through the tree step, make groute THREADS=14): 93 nets with more than 40 loads over 40 um or more split with a buffer for the far half, AXI input hold held 23 ps early; +5.89/+13.74 ps on estimates (signoff-6 +4.58/+15.17), no overflow; net10314 31 loads at 74.6 ps (was 62 at 175.7); a far half of 33 loads over 100.8 x 32.1 um read 214.4 ps, so the committed stage (c15b827) splits by the estimate over 130 ps in up to three passes (runs/groute-9.rst)"
 signoff-7,dd0c786,sign-off,5.09,,4.46,0,0 router violations,,"empty build folder, make cts THREADS=14 at d63cb18, then make signoff THREADS=14 SIGNOFF_ARGS=--record at c15b827 (global route splits wide nets and holds the AXI input hold 23 ps early; stages before it equal signoff-6's): SIGNOFF FAIL with 27 checks passing, failed only on the stale electrical pending row; slack met everywhere (setup +5.1 ps func SS, hold +4.5 ps func and shift FF), 0 slew pins (worst 0.295 ns); global route 134 nets split, -3.68/+15.15 ps; ECO from -53.0 ps and 0 slew pins, 279 SLVT and 5 RVT swaps; 834,030 um; power 42.32 mW, IR 1.67%; every own script passes (record runs/signoff-7.rst)"
 release-2,dd0c786,sign-off,5.09,,4.46,0,0 router violations,,"signoff run signoff/arjuno_spe.toml --release -j 11 --out build/signoff/release on the build of signoff-7 with signoff/pending removed: SIGNOFF PASS arjuno_spe, 29 checks pass (record compares with runs/signoff.csv of signoff-7); release 1.1 (status lines runs/release-2.txt)"
+signoff-8,dd0c786,sign-off,12.2,,7.1,0,2 router markers,,"make signoff at e78f678 (variant F of gpl-time: synthesis buffers removed before global placement) from an empty build folder: global placement 10.4 min (22), groute +8.07/+13.45 ps, 804,928 um with 2 M3 spacing markers at scan-enable pins beside a VSS strap column, ECO +8.7/+7.8 ps with 2 slew pins on our extraction; sign-off: slack passes (setup +12.2 ps SS, hold +7.1 ps FF), clocks fail on port register skew 51.2 ps at SS (45.5); stopped in the routing check before the verdict; variant F taken out of the flow (runs/signoff-8.rst)"

@@ -93,21 +93,20 @@ and extraction rules are derived from it into `build/kit` by `flow/scripts/setup
 The test command is `make ci` (what `.ci/run` calls, as `make -k -j 4 ci THREADS=8 CHECK_JOBS=6`).
 It runs the model tests, the four-state run, the copy check, the sign-off checks of the lock,
 design, bench, mutants and coverage, synthesis and the flow through placement, `signoff run
---early` on the placed database, and the floorplan check. The functional checks run beside the
-flow. Measured on 7 of the 15 cores under load, this took 2,782 s against 3,966 s one after
-another, and global placement alone took 1,812 s of it (1,081 s in its first timing-driven pass).
-CI on the machine took 2,412 s at the landing of commit 1fc70f7, 2,069 s at that of 07a19fc,
-2,307 s at that of 04d722e and 2,114 s at that of 25413c1. With the floorplan check's two modes
-side by side (commit 476047d), `.ci/run` in a fresh clone with an empty HOME took 1,944 s while
-other runs used the machine: kit and synthesis 2 minutes, global placement 24 minutes, detailed
-placement 2.5 minutes, then the floorplan check (functional mode 194 s, shift mode 24 s beside
-it) and the early sign-off; the function checks took 12 minutes beside the flow. Global
-placement is three quarters of CI, most of it in the first of its two timing-driven passes.
-CI took 1,702 s at the landing of commit f12a174. Global placement timed line by line (run
-gpl-time, `runs/gpl-time.rst`) takes 1,273 s at two threads and gives the same result as at 14;
-the first timing-driven pass is 79% of it, mostly the resizer's first rebuffering of the
-netlist, and moving the timing-driven points later saved two minutes for 8 ps of setup after
-placement, so it was not taken.
+--early` on the placed database, and the floorplan check (both modes and each supply's grid, in
+sessions of their own). The functional checks run beside the flow.
+
+CI took 2,114 s at the landing of commit 25413c1, 1,702 s at f12a174, 1,830 s at d63cb18 and
+2,061 s at 29dd6f6, three quarters of it in global placement. Timed line by line and profiled
+(run gpl-time, `runs/gpl-time.rst`), the stage spends 755 of its 1,273 s in the first
+timing-driven pass's rebuffering, taking apart the 5,303 buffers that synthesis leaves; every
+later step then walks the merged nets pin by pin. Removing those buffers before global
+placement (variant F) cuts the rebuffering to 41 s and the stage to 503 s at two threads, and
+`.ci/run` in a fresh clone with it and the split floorplan check took 966 s. Its whole run
+(signoff-8, `runs/signoff-8.rst`) did not sign off, so the flow keeps the placement of release
+1.1 and variant F is not in it (see Open). The floorplan check's grid part runs per supply
+beside the mode sessions (commit f8384d3): 91 s for the whole check on CI's placed database,
+where the functional session with both grids had taken 5 minutes in CI.
 
 | command | what it does |
 |---|---|
@@ -215,16 +214,22 @@ the sign-off verdict:
   signoff-7 (-3.68 against -53.0 ps). The global route's setup margin is not set from it, and
   the ECO stage's threshold swaps carry that gap (279 swaps in signoff-7). The global route of
   signoff-7 ended at -3.68 ps on a path through two split buffers (`runs/signoff-7.rst`).
-- CI took 1,830 s at the last landing (1,702 s at the one before) against an aim of 20
-  minutes. Global placement is three quarters of it, and 79% of the stage is its first
-  timing-driven pass, mostly the resizer's first rebuffering of the netlist, which runs wherever
-  the pass is put and does not change when the scan enable is kept out of it (run gpl-time,
-  variants C to E); what is left for the aim changes the placement that every later stage
-  starts from and needs a whole run to judge.
+- CI is not within its 20-minute aim: 2,061 s at the last landing, three quarters of it in global
+  placement. Variant F of run gpl-time (the synthesis buffers removed before global placement)
+  brings `.ci/run` to 966 s, and its whole run, signoff-8 (`runs/signoff-8.rst`), passed slack
+  (setup +12.2 ps, hold +7.1 ps) and data slew in sign-off with global placement in 10 minutes
+  instead of 22. Its verdict was SIGNOFF FAIL (26 passed; failed routing and clocks): port
+  register skew on `clk` 51.2 ps at SS against 45.5 (`pixel_eol_reg` 51 ps before the port mean,
+  `u_solver/column[0]_reg` late at TT and FF), and two M3 spacing markers that the detailed route
+  left at scan-enable pins beside a VSS strap column; a two-load net with a 90 um wire also read
+  331.5 ps on our extraction (0.3067 ns worst in sign-off, under the limit). The flow keeps
+  release 1.1's placement until the tree step's port registers, the router's last markers and long
+  two-load nets are handled, so CI stays above its aim.
 - The cell count is above the 49,000 estimate (see the plan's Sizes section).
 - Two mutants survive the bench. Neither changes any port in any bench run, checked by hashing every
   port in every cycle on the mutated netlist: the former's result valid losing its reset (the core
   reset lasts at least seven cycles, and the flag is 0 by then either way), and the Gram exponent
   step writing intermediate values (the last write, which is the one used, is right).
-- The bench's twelve runs take 33 to 48 s, over the sign-off command's 40 s guide on a loaded
-  machine (48 s in signoff-1, 45 s in signoff-7).
+- The bench's twelve runs take 33 to 48 s on a loaded machine against the sign-off command's
+  40 s guide (48 s in signoff-1, 45 s in signoff-7, 44 s and 36 s in CI calls at commits e78f678
+  and f8384d3); alone, the longest run (test=workload) takes 3.0 s of CPU.
