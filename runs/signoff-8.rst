@@ -60,6 +60,17 @@ both modes (+4.5), worst data slew 0.3067 ns at SS on ``u_interp/fill_lower[13]_
 (0.2952), none over 0.32 ns; power 42.15 mW (42.32); wire 804,930 um; cell area 14,472 um2;
 56,108 timed endpoints.
 
+Own scripts
+-----------
+
+Every own script passes (fourstate, copy-check, scan-shift, check-floorplan, check-gds-layers,
+vt-share, clock-report, power-sources-check); ``make signoff`` exited 2 through the command's
+verdict. Clock report: latest ``clk`` register 315.1 / 261.1 / 235.6 ps (SS / TT / FF; signoff-7
+308.8 / 251.4 / 222.2), latest ``clk_axi`` register 296.2 / 234.1 / 201.6 ps; SRAM lead on the
+``clk`` mean -20.6 to +24.4 ps at SS (signoff-7 -17.6 to +59.6); hold buffers 7,169, 73 of them
+reaching an SRAM input (signoff-7: 6,972 and 54; budget 6,700). SLVT share 2.81% of 98,403 logic
+cells.
+
 Reading
 -------
 

@@ -106,7 +106,9 @@ placement (variant F) cuts the rebuffering to 41 s and the stage to 503 s at two
 (signoff-8, `runs/signoff-8.rst`) did not sign off, so the flow keeps the placement of release
 1.1 and variant F is not in it (see Open). The floorplan check's grid part runs per supply
 beside the mode sessions (commit f8384d3): 91 s for the whole check on CI's placed database,
-where the functional session with both grids had taken 5 minutes in CI.
+where the functional session with both grids had taken 5 minutes in CI. `.ci/run` in a fresh
+clone of commit 8aa26ef (release 1.1's placement, the split check) took 1,889 s beside the own
+scripts of signoff-8: global placement 24 minutes, and 2.1 minutes of checks after placement.
 
 | command | what it does |
 |---|---|
@@ -214,17 +216,18 @@ the sign-off verdict:
   signoff-7 (-3.68 against -53.0 ps). The global route's setup margin is not set from it, and
   the ECO stage's threshold swaps carry that gap (279 swaps in signoff-7). The global route of
   signoff-7 ended at -3.68 ps on a path through two split buffers (`runs/signoff-7.rst`).
-- CI is not within its 20-minute aim: 2,061 s at the last landing, three quarters of it in global
-  placement. Variant F of run gpl-time (the synthesis buffers removed before global placement)
-  brings `.ci/run` to 966 s, and its whole run, signoff-8 (`runs/signoff-8.rst`), passed slack
-  (setup +12.2 ps, hold +7.1 ps) and data slew in sign-off with global placement in 10 minutes
-  instead of 22. Its verdict was SIGNOFF FAIL (26 passed; failed routing and clocks): port
-  register skew on `clk` 51.2 ps at SS against 45.5 (`pixel_eol_reg` 51 ps before the port mean,
-  `u_solver/column[0]_reg` late at TT and FF), and two M3 spacing markers that the detailed route
-  left at scan-enable pins beside a VSS strap column; a two-load net with a 90 um wire also read
-  331.5 ps on our extraction (0.3067 ns worst in sign-off, under the limit). The flow keeps
-  release 1.1's placement until the tree step's port registers, the router's last markers and long
-  two-load nets are handled, so CI stays above its aim.
+- CI is not within its 20-minute aim: 2,061 s at the last landing and 1,889 s in a fresh clone of
+  commit 8aa26ef, three quarters of it in global placement. Variant F of run gpl-time (the
+  synthesis buffers removed before global placement) brings `.ci/run` to 966 s, and its whole run,
+  signoff-8 (`runs/signoff-8.rst`), passed slack (setup +12.2 ps, hold +7.1 ps) and data slew in
+  sign-off with global placement in 10 minutes instead of 22. Its verdict was SIGNOFF FAIL (26
+  passed; failed routing and clocks): port register skew on `clk` 51.2 ps at SS against 45.5
+  (`pixel_eol_reg` 51 ps before the port mean, `u_solver/column[0]_reg` late at TT and FF), and
+  two M3 spacing markers that the detailed route left at scan-enable pins beside a VSS strap
+  column; a two-load net with a 90 um wire also read 331.5 ps on our extraction (0.3067 ns worst
+  in sign-off, under the limit). The flow keeps release 1.1's placement until the tree step's port
+  registers, the router's last markers and long two-load nets are handled, so CI stays above its
+  aim.
 - The cell count is above the 49,000 estimate (see the plan's Sizes section).
 - Two mutants survive the bench. Neither changes any port in any bench run, checked by hashing every
   port in every cycle on the mutated netlist: the former's result valid losing its reset (the core
