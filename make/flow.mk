@@ -8,6 +8,7 @@ OPENROAD ?= openroad
 YOSYS ?= yosys
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
 KIT_DIR := $(BUILD)/kit
 FLOW_DIR := $(BUILD)/flow
@@ -105,8 +106,11 @@ place: $(FLOW_DIR)/placed.odb
 $(FLOW_DIR)/4_1_scan.odb: $(STAMP_DIR)/place.sha $(FLOW_DIR)/3_pdn.odb
 	$(OPENROAD_PYTHON) $(SCRIPTS)/scan_swap.py $(FLOW_DIR)/3_pdn.odb $@
 
+# Global placement spends much of its time in malloc while it rebuffers. With jemalloc it wrote
+# the same database, byte for byte, in three quarters of the time (run gpl-time, jemalloc).
 $(FLOW_DIR)/4_2_global.odb: $(FLOW_DIR)/4_1_scan.odb
-	$(OPENROAD_RUN) -log $(FLOW_DIR)/logs/4_2_global.log $(SCRIPTS)/global_place.tcl
+	test -f $(JEMALLOC) || { echo "missing $(JEMALLOC) (Debian package libjemalloc2)"; exit 1; }
+	LD_PRELOAD=$(JEMALLOC) $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/4_2_global.log $(SCRIPTS)/global_place.tcl
 
 $(FLOW_DIR)/4_3_stitched.odb: $(FLOW_DIR)/4_2_global.odb
 	$(OPENROAD_PYTHON) $(SCRIPTS)/stitch_chains.py $< $@

@@ -78,6 +78,24 @@ merged net pin by pin.
   and the detailed route kept two spacing markers, so the change was taken out of the flow again.
   ``.ci/run`` in a fresh clone with it (and the split floorplan check) took 966 s.
 
+Allocator. A fifth of the rebuffering window's samples are in glibc's allocator
+(``_int_malloc``, ``malloc_consolidate``), so the stage was run again with jemalloc preloaded
+(``LD_PRELOAD`` of the Debian package libjemalloc2). Release 1.1's ``global_place.tcl`` on the scan database of
+signoff-8 (the same file as signoff-7's), 4 threads each, two runs side by side pinned to 4 cores
+each and beside a whole run's placement stages:
+
+==========================  ========  ==============================================
+allocator                   stage     ``4_2_global.odb``
+==========================  ========  ==============================================
+glibc                       1,578 s   md5 a59f46897f632eeb97a5015fa0f119d1
+jemalloc                    1,192 s   md5 a59f46897f632eeb97a5015fa0f119d1
+==========================  ========  ==============================================
+
+The same check with variant F's script at 14 threads (pinned to 8 cores beside a global-route
+trial) took 407 s with jemalloc and wrote the database that the whole run signoff-9 had written
+with glibc in 519 s (md5 e025ee34ef07f156d22bc7b810f5771d, pinned to 7 cores beside these runs).
+Both pairs of databases are the same files, so the flow runs global placement on jemalloc.
+
 The time was in the first rebuffering, whenever it ran; moving the timing-driven points does
 not remove it; removing the synthesised buffers first does, at the price of a new placement. Any such change moves the placement
 that every later stage starts from, so it is judged by a whole layout run and sign-off.
