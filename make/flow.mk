@@ -50,7 +50,7 @@ $(eval $(call content_stamp,pdn,$(SCRIPTS)/pdn.tcl))
 $(eval $(call content_stamp,place,flow/config.mk $(SDC_FILES) $(SCRIPTS)/timing_setup.tcl $(SCRIPTS)/scan_swap.py \
   $(SCRIPTS)/global_place.tcl $(SCRIPTS)/stitch_chains.py $(SCRIPTS)/place.tcl))
 $(eval $(call content_stamp,cts,$(SCRIPTS)/cts.tcl $(SCRIPTS)/restitch_chains.tcl $(SCRIPTS)/check_tree.tcl $(SCRIPTS)/timing_setup.tcl $(SDC_FILES)))
-$(eval $(call content_stamp,groute,$(SCRIPTS)/global_route.tcl))
+$(eval $(call content_stamp,groute,$(SCRIPTS)/global_route.tcl $(SCRIPTS)/port_registers.tcl $(SCRIPTS)/timing_setup.tcl $(SDC_FILES)))
 $(eval $(call content_stamp,route,$(SCRIPTS)/detail_route.tcl))
 $(eval $(call content_stamp,eco,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_vt.tcl $(SCRIPTS)/vt_cells.tcl \
   $(SCRIPTS)/eco_shift_hold.tcl $(SCRIPTS)/setup_kit.py flow/sdc/arjuno_spe_shift.sdc))

@@ -154,11 +154,23 @@ proc split_wide_nets {min_loads min_span max_slew buffer_cell} {
   puts "split_wide_nets: $count nets split"
 }
 
+# port registers
+# Sign-off holds the clk registers on port paths to 45.5 ps of their mean at every corner. The
+# tree step places them on placement estimates, which misjudge the gated branches: in run
+# signoff-8 the u_input gate's two registers lay 100 ps early on the tree step's estimates, 75
+# ps early here and 51 ps early at sign-off (SS), and in signoff-7 the same branch read 104 ps
+# late on the estimates and 31 ps late here. Each round therefore balances the branches and
+# registers again on the routed parasitics, 20 ps about the mean, before its repair, and the
+# second round corrects what the first round's taps missed.
+source [file join [file dirname [info script]] port_registers.tcl]
+
 foreach round {1 2} {
   load_route_parasitics 6_1_groute_repair$round
+  report_port_registers "repair round $round"
   report_worst_slack -max
   report_worst_slack -min
   global_route -resistance_aware -start_incremental
+  puts "port registers, round $round: [balance_port_registers 20.0] changes"
   if {$round == 1} {
     split_wide_nets 20 40 130 BUFx6f_ASAP7_75t_L
   }
@@ -183,6 +195,7 @@ write_guides $out_dir/6_1_groute.guide
 # reports, with the functional mode restored
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 estimate_parasitics -global_routing
+report_port_registers "global route"
 report_design_area
 report_wns
 report_tns
