@@ -159,9 +159,10 @@ proc split_wide_nets {min_loads min_span max_slew buffer_cell} {
 # tree step places them on placement estimates, which misjudge the gated branches: in run
 # signoff-8 the u_input gate's two registers lay 100 ps early on the tree step's estimates, 75
 # ps early here and 51 ps early at sign-off (SS), and in signoff-7 the same branch read 104 ps
-# late on the estimates and 31 ps late here. Each round therefore balances the branches and
-# registers again on the routed parasitics, 20 ps about the mean, before its repair, and the
-# second round corrects what the first round's taps missed.
+# late on the estimates and 31 ps late here. The first round therefore balances the branches and
+# registers again on the routed parasitics, 20 ps about the mean, after its repair, and the
+# second round repairs on the new taps' routes. The balance comes last because the resizer stops
+# on parasitics that no longer match the nets changed under it (EST-0104 in the first trial).
 source [file join [file dirname [info script]] port_registers.tcl]
 
 foreach round {1 2} {
@@ -170,7 +171,6 @@ foreach round {1 2} {
   report_worst_slack -max
   report_worst_slack -min
   global_route -resistance_aware -start_incremental
-  puts "port registers, round $round: [balance_port_registers 20.0] changes"
   if {$round == 1} {
     split_wide_nets 20 40 130 BUFx6f_ASAP7_75t_L
   }
@@ -179,6 +179,9 @@ foreach round {1 2} {
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 20
   set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+  if {$round == 1} {
+    puts "port registers: [balance_port_registers 20.0] changes"
+  }
   detailed_placement
   global_route -resistance_aware -end_incremental -congestion_report_file $report_dir/congestion_repair$round.rpt
 }
