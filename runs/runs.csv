@@ -42,3 +42,4 @@ groute-9,dd0c786,global route,5.89,,13.74,0,not routed,30276,"trial on signoff-6
 signoff-7,dd0c786,sign-off,5.09,,4.46,0,0 router violations,,"empty build folder, make cts THREADS=14 at d63cb18, then make signoff THREADS=14 SIGNOFF_ARGS=--record at c15b827 (global route splits wide nets and holds the AXI input hold 23 ps early; stages before it equal signoff-6's): SIGNOFF FAIL with 27 checks passing, failed only on the stale electrical pending row; slack met everywhere (setup +5.1 ps func SS, hold +4.5 ps func and shift FF), 0 slew pins (worst 0.295 ns); global route 134 nets split, -3.68/+15.15 ps; ECO from -53.0 ps and 0 slew pins, 279 SLVT and 5 RVT swaps; 834,030 um; power 42.32 mW, IR 1.67%; every own script passes (record runs/signoff-7.rst)"
 release-2,dd0c786,sign-off,5.09,,4.46,0,0 router violations,,"signoff run signoff/arjuno_spe.toml --release -j 11 --out build/signoff/release on the build of signoff-7 with signoff/pending removed: SIGNOFF PASS arjuno_spe, 29 checks pass (record compares with runs/signoff.csv of signoff-7); release 1.1 (status lines runs/release-2.txt)"
 signoff-8,dd0c786,sign-off,12.2,,7.1,0,2 router markers,,"make signoff at e78f678 (variant F of gpl-time: synthesis buffers removed before global placement) from an empty build folder: global placement 10.4 min (22), groute +8.07/+13.45 ps, 804,928 um with 2 M3 spacing markers at scan-enable pins beside a VSS strap column, ECO +8.7/+7.8 ps with 2 slew pins on our extraction; sign-off: slack passes (setup +12.2 ps SS, hold +7.1 ps FF), SIGNOFF FAIL, 26 passed: clocks fail on port register skew 51.2 ps at SS (45.5), routing on the 2 markers; every own script passes, hold buffers 7,169; variant F taken out of the flow (runs/signoff-8.rst)"
+signoff-9,dd0c786,sign-off,9.46,,7.88,0,1 router marker,,"make cts THREADS=14 at e159538 (variant F) from an empty build folder, then make signoff THREADS=14 SIGNOFF_ARGS=--record at db0ba9b (global route balances the clk port registers on routed parasitics): groute +8.51/+14.07 ps, port registers -30.9..+20.5 ps on its estimates (was -70.2); 805,061 um with 1 M3 spacing marker (net15540 against a VSS via pad, at one of signoff-8's two spots); ECO +3.5/+8.4 ps, 163 SLVT swaps; sign-off SIGNOFF FAIL, 26 passed: slack passes (setup +9.5 ps SS, hold +7.9 ps FF), clocks fail on port register skew 45.53 ps at FF (45.45; SS 45.27, TT 44.73, u_solver/column[0]_reg late), routing on the marker; every own script passes, hold buffers 7,234 (runs/signoff-9.rst)"

@@ -42,6 +42,9 @@ a buffer each, late clock gates tapped through a tap buffer) and in the global r
 c15b827: nets with many loads over a wide box are split with a buffer for the far half, and the
 AXI inputs' hold is repaired 23 ps early so that the shift-mode check is met, run groute-9).
 
+Main's layout flow differs from the release's in global placement and global route (commits
+e159538, 3e61d59, de7ad6b and db0ba9b), and its whole run has not signed off yet (see Open).
+
 ## Release 1.0
 
 Release 1.0 is commit 25413c1. Its release run, release-1, is `make signoff THREADS=14
@@ -96,19 +99,17 @@ design, bench, mutants and coverage, synthesis and the flow through placement, `
 --early` on the placed database, and the floorplan check (both modes and each supply's grid, in
 sessions of their own). The functional checks run beside the flow.
 
-CI took 2,114 s at the landing of commit 25413c1, 1,702 s at f12a174, 1,830 s at d63cb18 and
-2,061 s at 29dd6f6, three quarters of it in global placement. Timed line by line and profiled
-(run gpl-time, `runs/gpl-time.rst`), the stage spends 755 of its 1,273 s in the first
-timing-driven pass's rebuffering, taking apart the 5,303 buffers that synthesis leaves; every
-later step then walks the merged nets pin by pin. Removing those buffers before global
-placement (variant F) cuts the rebuffering to 41 s and the stage to 503 s at two threads, and
-`.ci/run` in a fresh clone with it and the split floorplan check took 966 s. Its whole run
-(signoff-8, `runs/signoff-8.rst`) did not sign off, so the flow keeps the placement of release
-1.1 and variant F is not in it (see Open). The floorplan check's grid part runs per supply
-beside the mode sessions (commit f8384d3): 91 s for the whole check on CI's placed database,
-where the functional session with both grids had taken 5 minutes in CI. `.ci/run` in a fresh
-clone of commit 8aa26ef (release 1.1's placement, the split check) took 1,889 s beside the own
-scripts of signoff-8: global placement 24 minutes, and 2.1 minutes of checks after placement.
+CI took 2,114 s at the landing of commit 25413c1, 1,702 s at f12a174, 1,830 s at d63cb18,
+2,061 s at 29dd6f6 and 1,813 s at 2bc50a3, three quarters of it in global placement. Timed line
+by line and profiled (run gpl-time, `runs/gpl-time.rst`), the stage spent 755 of its 1,273 s in
+the first timing-driven pass's rebuffering, taking apart the 5,303 buffers that synthesis
+leaves; every later step then walks the merged nets pin by pin. Global placement now removes
+those buffers first (variant F, commit e159538) and runs with jemalloc preloaded (commit
+3e61d59), which wrote byte-identical databases a quarter faster than glibc's allocator. The
+floorplan check's grid part runs per supply beside the mode sessions (commit f8384d3).
+`.ci/run` in a fresh clone of commit de7ad6b, with an empty HOME, took 979 s beside the global
+route of run signoff-9: synthesis 2.3 minutes, global placement 8.0, placement 3.4 and 2.3
+minutes of checks after it, with the functional checks (mutants 731 s) done before placement.
 
 | command | what it does |
 |---|---|
@@ -192,9 +193,23 @@ scripts of signoff-8: global placement 24 minutes, and 2.1 minutes of checks aft
 
 ## Open
 
-Release 1.1 is signed off (run release-2), and nothing is pending. What stays open is outside
-the sign-off verdict:
+Release 1.1 is signed off (run release-2), and nothing is pending for it. Main's layout flow
+has moved on since (first item). What stays open:
 
+- The layout flow on main is not release 1.1's and is not signed off. Global placement removes
+  the synthesis buffers first (variant F of run gpl-time), which brings `.ci/run` to 979 s, and
+  the global route balances the port registers on routed parasitics. Its whole run, signoff-9
+  (`runs/signoff-9.rst`), passed slack (setup +9.5 ps, hold +7.9 ps), data slew, power and every
+  own script, and ended in SIGNOFF FAIL on two items. Port register skew on `clk` was 45.53 ps at
+  FF against 45.45 (`u_solver/column[0]_reg` late; SS and TT pass, where signoff-8 had 51.2 ps at
+  SS). The balance runs once and reads only the slow corner, where that register lay inside its
+  20 ps window until the new taps moved the mean (+20.5 ps at the end of the global route), and
+  on signoff-8's tree (trial gr10) the pass found no nearer leaf within 25 um for it. The detailed route left one M3
+  spacing marker between the scan-enable net `net15540` and a VSS via pad of the strap column at
+  x = 271.4 to 271.9 um, the place of one of signoff-8's two markers: the `SE` pin of an `SDFHx1`
+  is an M2 bar along the rail, and here it runs under the strap's via stack. Both runs share the
+  placement up to the tree step, so the marker comes from the placement and needs a fix before
+  routing (or a scripted repair stage on the routed database).
 - Detailed routing does not repeat at a fixed thread count: release-1 and route-2 ran the same
   global route at 14 threads and differ by 30 um of wire, 22 ps of setup before the ECO and 32
   slew pins. Figures from a stage-by-stage build therefore need a run from an empty build folder
@@ -216,18 +231,6 @@ the sign-off verdict:
   signoff-7 (-3.68 against -53.0 ps). The global route's setup margin is not set from it, and
   the ECO stage's threshold swaps carry that gap (279 swaps in signoff-7). The global route of
   signoff-7 ended at -3.68 ps on a path through two split buffers (`runs/signoff-7.rst`).
-- CI is not within its 20-minute aim: 2,061 s at the last landing and 1,889 s in a fresh clone of
-  commit 8aa26ef, three quarters of it in global placement. Variant F of run gpl-time (the
-  synthesis buffers removed before global placement) brings `.ci/run` to 966 s, and its whole run,
-  signoff-8 (`runs/signoff-8.rst`), passed slack (setup +12.2 ps, hold +7.1 ps) and data slew in
-  sign-off with global placement in 10 minutes instead of 22. Its verdict was SIGNOFF FAIL (26
-  passed; failed routing and clocks): port register skew on `clk` 51.2 ps at SS against 45.5
-  (`pixel_eol_reg` 51 ps before the port mean, `u_solver/column[0]_reg` late at TT and FF), and
-  two M3 spacing markers that the detailed route left at scan-enable pins beside a VSS strap
-  column; a two-load net with a 90 um wire also read 331.5 ps on our extraction (0.3067 ns worst
-  in sign-off, under the limit). The flow keeps release 1.1's placement until the tree step's port
-  registers, the router's last markers and long two-load nets are handled, so CI stays above its
-  aim.
 - The cell count is above the 49,000 estimate (see the plan's Sizes section).
 - Two mutants survive the bench. Neither changes any port in any bench run, checked by hashing every
   port in every cycle on the mutated netlist: the former's result valid losing its reset (the core
