@@ -110,6 +110,8 @@ floorplan check's grid part runs per supply beside the mode sessions (commit f83
 `.ci/run` in a fresh clone of commit de7ad6b, with an empty HOME, took 979 s beside the global
 route of run signoff-9: synthesis 2.3 minutes, global placement 8.0, placement 3.4 and 2.3
 minutes of checks after it, with the functional checks (mutants 731 s) done before placement.
+In a fresh clone of commit 0bc180c, with nothing else running, it took 788 s: synthesis 1.8
+minutes, global placement 5.5, placement 3.3 and 2.2 minutes of checks after it.
 
 | command | what it does |
 |---|---|
