@@ -160,9 +160,13 @@ proc split_wide_nets {min_loads min_span max_slew buffer_cell} {
 # signoff-8 the u_input gate's two registers lay 100 ps early on the tree step's estimates, 75
 # ps early here and 51 ps early at sign-off (SS), and in signoff-7 the same branch read 104 ps
 # late on the estimates and 31 ps late here. The first round therefore balances the branches and
-# registers again on the routed parasitics, 20 ps about the mean, after its repair, and the
-# second round repairs on the new taps' routes. The balance comes last because the resizer stops
-# on parasitics that no longer match the nets changed under it (EST-0104 in the first trial).
+# registers again on the routed parasitics, 20 ps early or 12 ps late about the mean, after its
+# repair, and the second round repairs on the new taps' routes. That balance comes last because
+# the resizer stops on parasitics that no longer match the nets changed under it (EST-0104 in
+# the first trial, after new tap buffers). The new taps move the mean and the first round's
+# repair moves single registers: in run signoff-9, u_solver/column[0]_reg, inside the window in
+# the first round, read +20.4 ps in the second and +45.5 ps at sign-off (FF). The second round
+# therefore moves single registers again, before its repair, which then sees their new leaves.
 source [file join [file dirname [info script]] port_registers.tcl]
 
 foreach round {1 2} {
@@ -173,6 +177,8 @@ foreach round {1 2} {
   global_route -resistance_aware -start_incremental
   if {$round == 1} {
     split_wide_nets 20 40 130 BUFx6f_ASAP7_75t_L
+  } else {
+    puts "port registers: [balance_port_registers 20.0 12.0 0] changes"
   }
   repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -180,7 +186,7 @@ foreach round {1 2} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 20
   set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
   if {$round == 1} {
-    puts "port registers: [balance_port_registers 20.0] changes"
+    puts "port registers: [balance_port_registers 20.0 12.0] changes"
   }
   detailed_placement
   global_route -resistance_aware -end_incremental -congestion_report_file $report_dir/congestion_repair$round.rpt

@@ -145,11 +145,19 @@ proc report_port_registers {label} {
 # $limit ps off the port register mean on average moves to the ungated tree net, within 60 um,
 # whose arrival brings them back, with a buffer of its own at the tap beyond 25 um. A tap buffer
 # and its wire add about 30 ps: on the first trial of this pass both u_former gates, tapped
-# through one onto a net 57 ps after their old tap, came 90 ps later. A register
-# still off by more than $limit ps moves to a leaf of the same source, within 25 um and with at
-# most 12 other registers, whose registers lie at least 5 ps nearer the mean. Returns the number
-# of changes.
-proc balance_port_registers {limit} {
+# through one onto a net 57 ps after their old tap, came 90 ps later. A register still more
+# than $limit ps early, or more than $late_limit ps late, moves to a leaf of the same source,
+# within 25 um and with at most 12 other registers, whose registers lie at least 5 ps nearer
+# the mean. With $with_gates 0 only single registers move. Returns the number of changes.
+#
+# Late registers have the lower limit because these estimates read them early. On run
+# signoff-9's global route (second round's parasitics) and on its final extraction, both read
+# here at SS against the mean of the 349, the eight latest registers moved 6 to 16 ps later
+# from the one to the other (u_solver/column[0]_reg +20.4 to +32.7 ps,
+# u_interp/fill_lower[500]_reg +15.2 to +31.6 ps), the twelve earliest 0.3 to 3.4 ps later; and
+# sign-off read u_solver/column[0]_reg at +45.3 ps at SS and +45.5 ps at FF (limit 45.45). A
+# register at +12 ps here ends near +28 ps on the extraction.
+proc balance_port_registers {limit late_limit {with_gates 1}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -184,6 +192,9 @@ proc balance_port_registers {limit} {
 
   set changes 0
   set settled {}
+  if {!$with_gates} {
+    set gates {}
+  }
   foreach gate $gates {
     set branch {}
     foreach id [port_branch_registers [[$gate findITerm GCLK] getNet]] {
@@ -275,7 +286,7 @@ proc balance_port_registers {limit} {
     set id [$iterm getId]
     if {[dict exists $settled $id]} continue
     set error [expr {[dict get $arrivals $id] - $mean}]
-    if {abs($error) <= $limit} continue
+    if {$error >= -$limit && $error <= $late_limit} continue
     set driver [port_net_driver [$iterm getNet]]
     if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} continue
     set source [port_clock_source $driver]
