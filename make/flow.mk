@@ -25,7 +25,7 @@ export SDC_FUNC := flow/sdc/arjuno_spe_func.sdc
 OPENROAD_RUN = $(OPENROAD) -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON = $(OPENROAD) -python -exit
 
-.PHONY: kit synth cells floorplan pdn place cts groute route eco final gds check-floorplan check-floorplan-func check-floorplan-shift check-grid-vdd check-grid-vss picture picture-routed power-sources FORCE
+.PHONY: kit synth cells floorplan pdn place cts groute route route-repair eco final gds check-floorplan check-floorplan-func check-floorplan-shift check-grid-vdd check-grid-vss picture picture-routed power-sources FORCE
 
 # Content stamps
 # A stage reruns when the content of its scripts or settings changes, not on a touch.
@@ -52,6 +52,7 @@ $(eval $(call content_stamp,place,flow/config.mk $(SDC_FILES) $(SCRIPTS)/timing_
 $(eval $(call content_stamp,cts,$(SCRIPTS)/cts.tcl $(SCRIPTS)/restitch_chains.tcl $(SCRIPTS)/check_tree.tcl $(SCRIPTS)/timing_setup.tcl $(SDC_FILES)))
 $(eval $(call content_stamp,groute,$(SCRIPTS)/global_route.tcl $(SCRIPTS)/port_registers.tcl $(SCRIPTS)/timing_setup.tcl $(SDC_FILES)))
 $(eval $(call content_stamp,route,$(SCRIPTS)/detail_route.tcl))
+$(eval $(call content_stamp,route_repair,$(SCRIPTS)/route_repair.tcl))
 $(eval $(call content_stamp,eco,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_vt.tcl $(SCRIPTS)/vt_cells.tcl \
   $(SCRIPTS)/eco_shift_hold.tcl $(SCRIPTS)/setup_kit.py flow/sdc/arjuno_spe_shift.sdc))
 $(eval $(call content_stamp,final,$(SCRIPTS)/finish.tcl))
@@ -136,10 +137,16 @@ route: $(FLOW_DIR)/6_2_route.odb
 $(FLOW_DIR)/6_2_route.odb: $(STAMP_DIR)/route.sha $(FLOW_DIR)/6_1_groute.odb
 	THREADS=$(THREADS) $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/6_2_route.log $(SCRIPTS)/detail_route.tcl
 
+# the router's last markers at pin access vias
+route-repair: $(FLOW_DIR)/6_2_repaired.odb
+
+$(FLOW_DIR)/6_2_repaired.odb: $(STAMP_DIR)/route_repair.sha $(FLOW_DIR)/6_2_route.odb
+	$(OPENROAD_RUN) -log $(FLOW_DIR)/logs/6_2_repair.log $(SCRIPTS)/route_repair.tcl
+
 # ECO round on the routed database
 eco: $(FLOW_DIR)/6_3_eco.odb
 
-$(FLOW_DIR)/6_3_eco.odb: $(STAMP_DIR)/eco.sha $(FLOW_DIR)/6_2_route.odb
+$(FLOW_DIR)/6_3_eco.odb: $(STAMP_DIR)/eco.sha $(FLOW_DIR)/6_2_repaired.odb
 	THREADS=$(THREADS) $(OPENROAD_RUN) -log $(FLOW_DIR)/logs/6_3_eco.log $(SCRIPTS)/eco.tcl
 
 # fill, final database and GDS

@@ -3,7 +3,7 @@ source $::env(KIT_DIR)/kit.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir
-read_db $out_dir/6_2_route.odb
+read_db $out_dir/6_2_repaired.odb
 source $kit_layers
 source [file join [file dirname [info script]] timing_setup.tcl]
 set ::clock_tree_built 1
@@ -323,7 +323,7 @@ while {[llength $frontier]} {
 set_dont_use [get_lib_cells */DFF*]
 puts "clock network: [dict size $clock_nets] nets, [llength $clock_buffers] buffers"
 
-extract_corners $out_dir/6_2_route.odb $out_dir/6_2_route.spef
+extract_corners $out_dir/6_2_repaired.odb $out_dir/6_2_route.spef
 set start_summary [timing_summary]
 report_timing_summary "before the ECO" $start_summary
 set summary $start_summary
@@ -553,7 +553,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 }
 
 if {$best_round == 0} {
-  file copy -force $out_dir/6_2_route.odb $out_dir/6_3_eco.odb
+  file copy -force $out_dir/6_2_repaired.odb $out_dir/6_3_eco.odb
   file copy -force $out_dir/6_2_route.spef $out_dir/6_3_eco.spef
   # file copy keeps the routed database's date, older than this stage's stamp, so make would run
   # the stage again on its next call
