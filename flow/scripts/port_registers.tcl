@@ -148,7 +148,15 @@ proc report_port_registers {label} {
 # through one onto a net 57 ps after their old tap, came 90 ps later. A register still more
 # than $limit ps early, or more than $late_limit ps late, moves to a leaf of the same source,
 # within 25 um and with at most 12 other registers, whose registers lie at least 5 ps nearer
-# the mean. With $with_gates 0 only single registers move. Returns the number of changes.
+# the mean. A register late by more than $late_limit ps with no such leaf, more than 12 um from
+# its leaf buffer and more than twice as far as the median of the leaf's other loads, gets a
+# buffer of its own beside it, fed from the leaf buffer's input, as the tree step does for far
+# registers. u_solver/column[0]_reg sat 21.6 um from its leaf in run
+# signoff-9 (the leaf's other ten registers within about 6 um) and read +45.3 ps at sign-off;
+# on signoff-10's tree, in the first round of a global route stopped for this change, it lay
+# +14.5 ps late with no other leaf within 25 um. With $with_gates 0
+# only single registers move, and no buffer is added, since the resizer runs after that call.
+# Returns the number of changes.
 #
 # Late registers have the lower limit because these estimates read them early. On run
 # signoff-9's global route (second round's parasitics) and on its final extraction, both read
@@ -304,6 +312,32 @@ proc balance_port_registers {limit late_limit {with_gates 1}} {
       }
     }
     if {$best < 0} {
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      set others {}
+      foreach other [[$iterm getNet] getITerms] {
+        if {![$other isInputSignal] || [$other getId] == $id} continue
+        lassign [[$other getInst] getLocation] other_x other_y
+        lappend others [expr {(abs($other_x - $driver_x) + abs($other_y - $driver_y)) / double($dbu)}]
+      }
+      set others [lsort -real $others]
+      set median [expr {[llength $others] ? [lindex $others [expr {[llength $others] / 2}]] : 0.0}]
+      if {$with_gates && $error > $late_limit && $distance > 12 && $distance > 2 * $median} {
+        set name port_[$iterm getId]
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_SL] clkbuf_$name]
+        set own_net [odb::dbNet_create $block clknet_$name]
+        $own_net setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $own_net
+        $iterm disconnect
+        $iterm connect $own_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "port registers: %s off by %+.1f ps, %.1f um from its leaf %s (its other loads at a median of %.1f um), no nearer leaf within 25 um: buffer of its own beside it, fed ahead of the leaf" \
+          [[$iterm getInst] getName] $error $distance [$driver getName] $median]
+        incr changes
+        continue
+      }
       puts [format "port registers: %s off by %+.1f ps, no nearer leaf within 25 um" \
         [[$iterm getInst] getName] $error]
       continue
