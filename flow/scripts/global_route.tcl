@@ -163,10 +163,11 @@ proc split_wide_nets {min_loads min_span max_slew buffer_cell} {
 # registers again on the routed parasitics, 20 ps early or 12 ps late about the mean, after its
 # repair, and the second round repairs on the new taps' routes. That balance comes last because
 # the resizer stops on parasitics that no longer match the nets changed under it (EST-0104 in
-# the first trial, after new tap buffers). The new taps move the mean and the first round's
-# repair moves single registers: in run signoff-9, u_solver/column[0]_reg, inside the window in
-# the first round, read +20.4 ps in the second and +45.5 ps at sign-off (FF). The second round
-# therefore moves single registers again, before its repair, which then sees their new leaves.
+# the first trial, after new tap buffers; in run signoff-10 also after single registers had
+# moved to other leaves before the second round's repair, so the balance runs in the first
+# round only). A late register far out on its leaf gets a buffer of its own there: in run
+# signoff-9, u_solver/column[0]_reg, inside the window in the first round, read +20.4 ps in the
+# second and +45.5 ps at sign-off (FF).
 source [file join [file dirname [info script]] port_registers.tcl]
 
 foreach round {1 2} {
@@ -177,8 +178,6 @@ foreach round {1 2} {
   global_route -resistance_aware -start_incremental
   if {$round == 1} {
     split_wide_nets 20 40 130 BUFx6f_ASAP7_75t_L
-  } else {
-    puts "port registers: [balance_port_registers 20.0 12.0 0] changes"
   }
   repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -151,12 +151,11 @@ proc report_port_registers {label} {
 # the mean. A register late by more than $late_limit ps with no such leaf, more than 12 um from
 # its leaf buffer and more than twice as far as the median of the leaf's other loads, gets a
 # buffer of its own beside it, fed from the leaf buffer's input, as the tree step does for far
-# registers. u_solver/column[0]_reg sat 21.6 um from its leaf in run
-# signoff-9 (the leaf's other ten registers within about 6 um) and read +45.3 ps at sign-off;
-# on signoff-10's tree, in the first round of a global route stopped for this change, it lay
-# +14.5 ps late with no other leaf within 25 um. With $with_gates 0
-# only single registers move, and no buffer is added, since the resizer runs after that call.
-# Returns the number of changes.
+# registers. u_solver/column[0]_reg sat 21.6 um from its leaf in run signoff-9 (the leaf's
+# other ten registers within about 6 um) and read +45.3 ps at sign-off; on signoff-10's tree,
+# in the first round of a global route stopped for this change, it lay +14.5 ps late with no
+# other leaf within 25 um. With $with_gates 0 only single registers move and no buffer is
+# added. Returns the number of changes.
 #
 # Late registers have the lower limit because these estimates read them early. On run
 # signoff-9's global route (second round's parasitics) and on its final extraction, both read
