@@ -150,11 +150,12 @@ proc report_port_registers {label} {
 # within 25 um and with at most 12 other registers, whose registers lie at least 5 ps nearer
 # the mean. A register late by more than $late_limit ps with no such leaf, more than 12 um from
 # its leaf buffer and more than twice as far as the median of the leaf's other loads, gets a
-# buffer of its own beside it, fed from the leaf buffer's input, as the tree step does for far
-# registers. u_solver/column[0]_reg sat 21.6 um from its leaf in run signoff-9 (the leaf's
-# other ten registers within about 6 um) and read +45.3 ps at sign-off; on signoff-10's tree,
-# in the first round of a global route stopped for this change, it lay +14.5 ps late with no
-# other leaf within 25 um. With $with_gates 0 only single registers move and no buffer is
+# buffer of its own beside the leaf buffer, on the same input net, so that its long wire has a
+# driver of its own. u_solver/column[0]_reg sat 21.6 um from its leaf in run signoff-9 (the
+# leaf's other ten registers within about 6 um) and read +45.3 ps at sign-off; on signoff-10's
+# tree it lay +14.5 ps late in the first round with no other leaf within 25 um. A buffer of its
+# own placed beside the register instead (as the tree step does for far registers) took it to
+# +33.3 ps in the second round there, since the leaf's input net then ran 21.6 um further. With $with_gates 0 only single registers move and no buffer is
 # added. Returns the number of changes.
 #
 # Late registers have the lower limit because these estimates read them early. On run
@@ -330,9 +331,9 @@ proc balance_port_registers {limit late_limit {with_gates 1}} {
         [$buffer findITerm Y] connect $own_net
         $iterm disconnect
         $iterm connect $own_net
-        $buffer setLocation $x $y
+        $buffer setLocation $driver_x $driver_y
         $buffer setPlacementStatus PLACED
-        puts [format "port registers: %s off by %+.1f ps, %.1f um from its leaf %s (its other loads at a median of %.1f um), no nearer leaf within 25 um: buffer of its own beside it, fed ahead of the leaf" \
+        puts [format "port registers: %s off by %+.1f ps, %.1f um from its leaf %s (its other loads at a median of %.1f um), no nearer leaf within 25 um: a buffer of its own beside the leaf buffer, on the same input" \
           [[$iterm getInst] getName] $error $distance [$driver getName] $median]
         incr changes
         continue
