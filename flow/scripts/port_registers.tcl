@@ -141,22 +141,25 @@ proc report_port_registers {label} {
     $label [llength $arrivals] $mean $early_name [expr {$early - $mean}] $late_name [expr {$late - $mean}]]
 }
 
-# Gated branches first, then single registers. A clock gate whose port registers lie more than
+# Branches first, then single registers. A clock gate whose port registers lie more than
 # $limit ps off the port register mean on average moves to the ungated tree net, within 60 um,
 # whose arrival brings them back, with a buffer of its own at the tap beyond 25 um. A tap buffer
 # and its wire add about 30 ps: on the first trial of this pass both u_former gates, tapped
-# through one onto a net 57 ps after their old tap, came 90 ps later. A register still more
-# than $limit ps early, or more than $late_limit ps late, moves to a leaf of the same source,
-# within 25 um and with at most 12 other registers, whose registers lie at least 5 ps nearer
-# the mean. A register late by more than $late_limit ps with no such leaf, more than 12 um from
-# its leaf buffer and more than twice as far as the median of the leaf's other loads, gets a
-# buffer of its own beside the leaf buffer, on the same input net, so that its long wire has a
-# driver of its own. u_solver/column[0]_reg sat 21.6 um from its leaf in run signoff-9 (the
-# leaf's other ten registers within about 6 um) and read +45.3 ps at sign-off; on signoff-10's
-# tree it lay +14.5 ps late in the first round with no other leaf within 25 um. A buffer of its
-# own placed beside the register instead (as the tree step does for far registers) took it to
-# +33.3 ps in the second round there, since the leaf's input net then ran 21.6 um further. With $with_gates 0 only single registers move and no buffer is
-# added. Returns the number of changes.
+# through one onto a net 57 ps after their old tap, came 90 ps later. A leaf buffer of the
+# ungated tree whose port registers lie more than $late_limit ps late on average moves the same
+# way, onto a net above the leaves. A register still more than $limit ps early, or more than
+# $late_limit ps late, moves to a leaf of the same source, within 25 um and with at most 12
+# other registers, whose registers lie at least 5 ps nearer the mean. With $with_gates 0 only
+# single registers move. Returns the number of changes.
+#
+# The leaf branches come from u_solver/column[0]_reg, the late register of run signoff-9 (+45.3
+# ps at sign-off, SS). On that run's global route its leaf buffer clkbuf_leaf_41_clk_regs drove
+# twelve registers at a mean of +20.0 ps, its output itself at +18.4 ps, where the leaves
+# within 10 um lay 36 to 39 ps early; no other leaf of the ungated tree within 25 um lay nearer
+# the mean, so the single-register move found none. A buffer of its own for that register,
+# 21.6 um from the leaf buffer (trial groute-10), took it from +14.5 ps in the first round to
+# +33.3 ps in the second when placed beside the register, and to +29.5 ps when placed beside
+# the leaf buffer on the same input net.
 #
 # Late registers have the lower limit because these estimates read them early. On run
 # signoff-9's global route (second round's parasitics) and on its final extraction, both read
@@ -178,6 +181,7 @@ proc balance_port_registers {limit late_limit {with_gates 1}} {
   set mean [port_mean [dict values $arrivals]]
 
   set gates {}
+  set leaf_branches {}
   set candidates {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -190,31 +194,38 @@ proc balance_port_registers {limit late_limit {with_gates 1}} {
         }
       }
       if {!$macro && [$inst getName] ne "u_clock_div/u_gate"} {
-        lappend gates $inst
+        lappend gates [list $inst CLK GCLK gate]
       }
     } elseif {[string match clkbuf* [$inst getName]] && ![string match clkbuf_tap_* [$inst getName]] \
         && [port_clock_source $inst] eq ""} {
       lappend candidates [list [[$inst findITerm Y] getNet] [get_pins [$inst getName]/Y] [$inst getLocation]]
+      if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaf_branches [list $inst A Y leaf]
+      }
     }
   }
+  lappend gates {*}$leaf_branches
 
   set changes 0
   set settled {}
   if {!$with_gates} {
     set gates {}
   }
-  foreach gate $gates {
+  foreach entry $gates {
+    lassign $entry gate input_pin output_pin kind
     set branch {}
-    foreach id [port_branch_registers [[$gate findITerm GCLK] getNet]] {
+    foreach id [port_branch_registers [[$gate findITerm $output_pin] getNet]] {
       if {[dict exists $arrivals $id]} {
         lappend branch $id
       }
     }
     if {![llength $branch]} continue
     set error [expr {[port_mean [lmap id $branch {dict get $arrivals $id}]] - $mean}]
-    if {abs($error) <= $limit} continue
+    if {$kind eq "gate" && abs($error) <= $limit} continue
+    if {$kind eq "leaf" && $error <= $late_limit} continue
 
-    set clock_input [$gate findITerm CLK]
+    set clock_input [$gate findITerm $input_pin]
+    set own_net [[$gate findITerm $output_pin] getNet]
     set target [expr {[port_arrival $clock_input] - $error}]
     set current [$clock_input getNet]
     set current_driver [port_net_driver $current]
@@ -226,7 +237,8 @@ proc balance_port_registers {limit late_limit {with_gates 1}} {
     set best_cost [expr {abs($error) - 10.0}]
     foreach candidate $candidates {
       lassign $candidate net pin location
-      if {$net eq $current} continue
+      if {$net eq $current || $net eq $own_net} continue
+      if {$kind eq "leaf" && [string match clkbuf_leaf_* [[port_net_driver $net] getName]]} continue
       lassign $location x y
       set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
       if {$distance > 60} continue
@@ -238,7 +250,7 @@ proc balance_port_registers {limit late_limit {with_gates 1}} {
       }
     }
     if {$best eq ""} {
-      puts [format "port registers: gate %s off by %+.1f ps, no better tap within 60 um" [$gate getName] $error]
+      puts [format "port registers: %s %s off by %+.1f ps, no better tap within 60 um" $kind [$gate getName] $error]
       continue
     }
 
@@ -265,8 +277,8 @@ proc balance_port_registers {limit late_limit {with_gates 1}} {
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
     }
-    puts [format "port registers: gate %s off by %+.1f ps, tapped on %s (%.1f ps, target %.1f ps)" \
-      [$gate getName] $error [$net getName] [get_property $pin arrival_max_rise] $target]
+    puts [format "port registers: %s %s off by %+.1f ps, tapped on %s (%.1f ps, target %.1f ps)" \
+      $kind [$gate getName] $error [$net getName] [get_property $pin arrival_max_rise] $target]
     foreach id $branch {
       dict set settled $id 1
     }
@@ -312,32 +324,6 @@ proc balance_port_registers {limit late_limit {with_gates 1}} {
       }
     }
     if {$best < 0} {
-      lassign [$driver getLocation] driver_x driver_y
-      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
-      set others {}
-      foreach other [[$iterm getNet] getITerms] {
-        if {![$other isInputSignal] || [$other getId] == $id} continue
-        lassign [[$other getInst] getLocation] other_x other_y
-        lappend others [expr {(abs($other_x - $driver_x) + abs($other_y - $driver_y)) / double($dbu)}]
-      }
-      set others [lsort -real $others]
-      set median [expr {[llength $others] ? [lindex $others [expr {[llength $others] / 2}]] : 0.0}]
-      if {$with_gates && $error > $late_limit && $distance > 12 && $distance > 2 * $median} {
-        set name port_[$iterm getId]
-        set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_SL] clkbuf_$name]
-        set own_net [odb::dbNet_create $block clknet_$name]
-        $own_net setSigType CLOCK
-        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-        [$buffer findITerm Y] connect $own_net
-        $iterm disconnect
-        $iterm connect $own_net
-        $buffer setLocation $driver_x $driver_y
-        $buffer setPlacementStatus PLACED
-        puts [format "port registers: %s off by %+.1f ps, %.1f um from its leaf %s (its other loads at a median of %.1f um), no nearer leaf within 25 um: a buffer of its own beside the leaf buffer, on the same input" \
-          [[$iterm getInst] getName] $error $distance [$driver getName] $median]
-        incr changes
-        continue
-      }
       puts [format "port registers: %s off by %+.1f ps, no nearer leaf within 25 um" \
         [[$iterm getInst] getName] $error]
       continue
