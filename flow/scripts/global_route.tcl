@@ -163,11 +163,11 @@ proc split_wide_nets {min_loads min_span max_slew buffer_cell} {
 # registers again on the routed parasitics, 20 ps early or 12 ps late about the mean, after its
 # repair, and the second round repairs on the new taps' routes. That balance comes last because
 # the resizer stops on parasitics that no longer match the nets changed under it (EST-0104 in
-# the first trial, after new tap buffers; in run signoff-10 also after single registers had
+# the first trial, after new tap buffers; in trial groute-10 also after single registers had
 # moved to other leaves before the second round's repair, so the balance runs in the first
-# round only). A late register far out on its leaf gets a buffer of its own there: in run
+# round only). Late leaf buffers of the ungated tree are tapped again like the gates: in run
 # signoff-9, u_solver/column[0]_reg, inside the window in the first round, read +20.4 ps in the
-# second and +45.5 ps at sign-off (FF).
+# second and +45.5 ps at sign-off (FF), with its whole leaf at +20 ps.
 source [file join [file dirname [info script]] port_registers.tcl]
 
 foreach round {1 2} {

@@ -42,8 +42,9 @@ a buffer each, late clock gates tapped through a tap buffer) and in the global r
 c15b827: nets with many loads over a wide box are split with a buffer for the far half, and the
 AXI inputs' hold is repaired 23 ps early so that the shift-mode check is met, run groute-9).
 
-Main's layout flow differs from the release's in global placement and global route (commits
-e159538, 3e61d59, de7ad6b and db0ba9b), and its whole run has not signed off yet (see Open).
+Main's layout flow differs from the release's in global placement, global route and a
+route-repair stage after detailed routing (commits e159538, 3e61d59, de7ad6b, db0ba9b, 5f34e83,
+c683c27, a466a23 and 8ddda04), and no whole run of it has signed off yet (see Open).
 
 ## Release 1.0
 
@@ -111,7 +112,8 @@ floorplan check's grid part runs per supply beside the mode sessions (commit f83
 route of run signoff-9: synthesis 2.3 minutes, global placement 8.0, placement 3.4 and 2.3
 minutes of checks after it, with the functional checks (mutants 731 s) done before placement.
 In a fresh clone of commit 0bc180c, with nothing else running, it took 788 s: synthesis 1.8
-minutes, global placement 5.5, placement 3.3 and 2.2 minutes of checks after it.
+minutes, global placement 5.5, placement 3.3 and 2.2 minutes of checks after it. CI at the
+landing of commit 87a3ba2 passed in 762 s.
 
 | command | what it does |
 |---|---|
@@ -124,7 +126,7 @@ minutes, global placement 5.5, placement 3.3 and 2.2 minutes of checks after it.
 | `make floorplan pdn place` | floorplan, power grid, scan swap, global placement, chain stitch, repair and detailed placement |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets, in both modes, and checks that each supply's grid is connected (four sessions, side by side under `make -j`) |
 | `make picture`, `make picture-routed` | `runs/layout_placed.png` from the placed database, `runs/layout_routed.png` from the final one |
-| `make cts groute route eco final gds` | clock tree with the SRAM and divider taps and its structure check (`flow/scripts/cts.tcl`, `flow/scripts/check_tree.tcl`, runs cts-4 and cts-5), global route with setup and hold repair, detailed route on M2 to M7, the ECO stage (by default threshold-voltage swaps on the routed wires, timed on our extraction: LVT to SLVT for setup and slew, LVT to RVT for hold in both modes; `ECO_MODE=reroute` repairs with sizing and buffers and routes again), fill and the final database, GDS through KLayout |
+| `make cts groute route eco final gds` | clock tree with the SRAM and divider taps and its structure check (`flow/scripts/cts.tcl`, `flow/scripts/check_tree.tcl`, runs cts-4 and cts-5), global route with setup and hold repair and the port-register balance, detailed route on M2 to M7, the route-repair stage (`make route-repair`: moves a signal net's via access off a supply via stack where the router left a spacing marker, each move judged by the router's rule check), the ECO stage (by default threshold-voltage swaps on the routed wires, timed on our extraction: LVT to SLVT for setup and slew, LVT to RVT for hold in both modes; `ECO_MODE=reroute` repairs with sizing and buffers and routes again), fill and the final database, GDS through KLayout |
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, netlists, SPEF, Liberty for SS, TT and FF (each from a session with that corner alone, without the port driving cell), SDC for both modes |
 | `make scan-shift` | shifts a random pattern through all 16 chains of the laid-out netlist in Icarus |
 | `make own-checks` | GDS layers (nothing above M7), SLVT share, clock report (insertion, SRAM clock lead, hold cells) |
@@ -199,19 +201,29 @@ Release 1.1 is signed off (run release-2), and nothing is pending for it. Main's
 has moved on since (first item). What stays open:
 
 - The layout flow on main is not release 1.1's and is not signed off. Global placement removes
-  the synthesis buffers first (variant F of run gpl-time), which brings `.ci/run` to 979 s, and
-  the global route balances the port registers on routed parasitics. Its whole run, signoff-9
-  (`runs/signoff-9.rst`), passed slack (setup +9.5 ps, hold +7.9 ps), data slew, power and every
-  own script, and ended in SIGNOFF FAIL on two items. Port register skew on `clk` was 45.53 ps at
-  FF against 45.45 (`u_solver/column[0]_reg` late; SS and TT pass, where signoff-8 had 51.2 ps at
-  SS). The balance runs once and reads only the slow corner, where that register lay inside its
-  20 ps window until the new taps moved the mean (+20.5 ps at the end of the global route), and
-  on signoff-8's tree (trial gr10) the pass found no nearer leaf within 25 um for it. The detailed route left one M3
-  spacing marker between the scan-enable net `net15540` and a VSS via pad of the strap column at
-  x = 271.4 to 271.9 um, the place of one of signoff-8's two markers: the `SE` pin of an `SDFHx1`
-  is an M2 bar along the rail, and here it runs under the strap's via stack. Both runs share the
-  placement up to the tree step, so the marker comes from the placement and needs a fix before
-  routing (or a scripted repair stage on the routed database).
+  the synthesis buffers first (variant F of run gpl-time), which brings `.ci/run` to 762 to
+  979 s, and the global route balances the port registers on routed parasitics. Its last whole
+  run, signoff-9 (`runs/signoff-9.rst`), passed slack (setup +9.5 ps, hold +7.9 ps), data slew,
+  power and every own script, and ended in SIGNOFF FAIL on two items: port register skew on
+  `clk` of 45.53 ps at FF against 45.45 (`u_solver/column[0]_reg` late), and one M3 spacing
+  marker between the scan-enable net `net15540` and a VSS via pad, where the `SE` pin bar of an
+  `SDFHx1` runs under a strap's via stack. Since then (trial groute-10, `runs/groute-10.rst`,
+  on a tree built from an empty build folder): the whole leaf of that register was late
+  (`clkbuf_leaf_41_clk_regs`, its twelve registers at +20 ps on the global route of signoff-9),
+  so the balance now taps late leaf buffers of the ungated tree again like the clock gates, and
+  holds late registers to 12 ps instead of 20; on that tree the global route ended at -29.8 to
+  +16.1 ps about the port register mean (-29.9 to +20.7 ps with the 12 ps window alone). Two
+  other remedies, a buffer of its own for the far register beside it or beside its leaf buffer,
+  made it later (+33.3 and +29.5 ps) and are not in the flow. A route-repair stage after
+  detailed routing moves a signal net's via access off a supply via stack where the router
+  left a spacing marker, each move judged by the router's rule check in a session of its own;
+  on copies of the routed databases of signoff-9 and signoff-8 it cleared the one and the two
+  markers. On the trial's tree, after the leaf retap, the detailed route ended with no marker
+  (the stage had none to move), and the ECO stage reached +2.1 ps setup and +5.9 ps hold on our
+  extraction with two pins over the slew limit there (345 ps against 320 at
+  `u_interp/fill_lower[66]_reg/D`, whose input sign-off read at 292 ps in signoff-9). None of
+  this has been through the sign-off command yet: the next step is one `make signoff` from an
+  empty build folder, and a release from it if it passes.
 - Detailed routing does not repeat at a fixed thread count: release-1 and route-2 ran the same
   global route at 14 threads and differ by 30 um of wire, 22 ps of setup before the ECO and 32
   slew pins. Figures from a stage-by-stage build therefore need a run from an empty build folder
