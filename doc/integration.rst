@@ -379,9 +379,10 @@ Counting the first ``clk`` edge that samples ``rst_n`` high as edge 1:
        ready outputs may rise, and the core leaves reset
    * - 12
      - earliest AXI handshake
-   * - 11 to 74
-     - start sequence after reset, with ``pix_in_ready`` high at the latest 64
-       cycles after edge 10 for a source that holds a valid beat
+   * - 11 to 80
+     - start sequence after reset, then that of a sof beat that waits for it,
+       with ``pix_in_ready`` high at the latest 64 cycles after edge 10, 70 for
+       a sof beat, for a source that holds a valid beat
 
 The first cycle in which each port may accept a transfer is then:
 
@@ -400,7 +401,8 @@ The first cycle in which each port may accept a transfer is then:
      - only after a request was taken
      - only after a request was taken
    * - ``pix_in``
-     - ``pix_in_ready`` high at the latest 64 cycles after edge 10
+     - ``pix_in_ready`` high at the latest 64 cycles after edge 10, 70 for a
+       sof beat
      - not affected
    * - ``pix_out``
      - valid only for accepted pixels
@@ -485,7 +487,13 @@ flops in all (own script scan-shift in run signoff-7). For shift, the tester
 holds ``test_mode`` at 1, ``scan_en`` at 1 and ``rst_n`` high, and runs ``clk``
 at up to 100 MHz. With ``test_mode`` at 1 the AXI clock equals ``clk``,
 and all chains shift on the one clock. ``scan_en`` also opens the clock gates.
-The first stages of the two reset synchronizers are on no chain.
+Twelve flops of ``spe_clock_div`` are on no chain: ``phase``,
+``release_count[2:0]``, ``axi_reset``, ``core_reset``, ``core_port_enable``,
+``axi_port_enable`` and both stages of each of the two reset synchronizers.
+With ``rst_n`` and ``axi_rst_n`` held high, ``core_reset``, ``axi_reset`` and
+the two port enables keep the values that the release left in every capture
+cycle, so scan patterns alone exercise neither the synchronous clears that the
+two resets drive nor the gating of the handshake outputs.
 
 In functional mode ``test_mode`` and ``scan_en`` must be 0. ``scan_out[i]`` is
 then driven by the last flop of chain i and toggles with its functional data,

@@ -56,7 +56,8 @@ Ports
      - out
      - 16
      - ``clk``
-     - scan chain outputs, 0 in functional mode
+     - scan chain outputs; in functional mode they follow the last flop of
+       each chain
    * - ``pix_in_valid``
      - in
      - 1
@@ -183,7 +184,10 @@ When ``pix_in_ready`` may rise, the exact latency, the rate, the hold-off after
 a line end and the start sequence at a frame start are specified in Arjuno-SPE
 design plan (Pixel path and Frame sequencing). Back-pressure at the output stops
 the input and does not drop pixels. The latency of 11 cycles (10 at
-``NUM_MAC`` 24) holds for each pixel whose output is not back-pressured.
+``NUM_MAC`` 24) holds for each pixel whose output is not back-pressured. A pixel
+held up only because an earlier one was back-pressured is valid in the cycle
+after the earlier pixel's output handshake, or at its own 11 (10) cycles if that
+is later.
 
 
 Register map
@@ -296,8 +300,8 @@ beats, a pending ``COMMIT`` stays pending.
 A typical start after reset loads set 1 through the window, writes ``STEP1``
 and ``BETA1``, then writes ``CTRL`` with ``ENABLE``, ``SET`` = 1 and
 ``COMMIT``, and polls ``CTRL`` or ``STATUS`` until ``COMMIT`` reads 0. Set 0 is
-the core's set after reset and cannot be written until the core has moved to
-set 1 (see Responses).
+the core's set after reset, and a set cannot be written while it is in use (see
+Responses).
 
 ``STEPn`` and ``BETAn`` are not part of the copy. A pass takes them from the
 registers when it starts, and the in-use rule keeps them stable while their set
@@ -352,7 +356,7 @@ EVENTS and interrupt
      - a sof comes before the frame end
    * - 3
      - ``FRAME_LONG``
-     - a beat comes after the frame end
+     - the first beat after the frame end is taken
    * - 4
      - ``STATS_DROPPED``
      - a READY statistics bank is reclaimed
@@ -367,8 +371,20 @@ The bits are sticky until cleared by a write of 1. The detailed rules of the
 four frame errors are in Arjuno-SPE design plan, Frame geometry and errors.
 ``irq`` is high while ``EVENTS & IRQ_ENABLE`` is nonzero, in the same AXI cycle
 as the register bits. It is level-sensitive and stays high until software
-clears the bits or disables them. An event that arrives while ``axi_rst_n`` is
-active is lost.
+clears the bits or disables them.
+
+Each event is registered in the core and held for two cycles, so its bit, and
+``irq`` where enabled, is set at the first ``clk_axi`` edge two or three cycles
+after the ``clk`` edge of its cause. That edge is the handshake of the beat for
+``LINE_SHORT``, ``LINE_LONG`` and ``FRAME_LONG`` and the edge that writes tile
+107 for ``PASS_DONE``. For the other three it follows the sof beat that starts
+the frame: the first edge that samples that beat valid for ``FRAME_SHORT``, the
+next edge, where steps 1 to 3 of the start sequence begin, for ``BANK_SWITCH``
+and a reclaimed READY bank, and the third edge after it, where step 5 begins,
+for a READY bank taken for the new frame (both ``STATS_DROPPED``). An event or
+a frame start that arrives while ``axi_rst_n`` is active, or before the AXI
+domain has left it (three cycles after the first edge that samples the pin
+high), is lost and not counted.
 
 
 Set memory window
@@ -399,9 +415,12 @@ Channel behaviour
   and ``wready`` are one signal, raised for one AXI cycle in the cycle after one
   in which ``awvalid`` and ``wvalid`` were both high, while no write is
   outstanding. A write is outstanding from its handshake until its response is
-  taken.
+  taken, and a write whose response is taken at an edge still counts as
+  outstanding at that edge.
 * ``arready`` is raised for one AXI cycle in the cycle after one in which
-  ``arvalid`` was high, while no read is outstanding.
+  ``arvalid`` was high, while no read is outstanding. A read is outstanding
+  from its handshake until its response is taken, and a read whose response
+  is taken at an edge still counts as outstanding at that edge.
 * A register write takes effect at its handshake edge, and ``bvalid`` is high
   from the following AXI cycle. A register read samples the register at the
   handshake edge, and ``rvalid`` is high from the following AXI cycle.
@@ -481,6 +500,10 @@ Where two requests can meet on one address or resource, the outcome is:
      - the read returns the value before the write
    * - AXI read and write of one window word taken together
      - the core side does the read first and returns the old value
+   * - AXI read of a window word taken after a write to it was taken
+     - the new value if the read is taken once the write's response is valid,
+       and before that the old or the new one, since the core side does a
+       waiting read first
    * - AXI read and write of different window words
      - order free, each word's result is the same either way
    * - AXI read of a register at the edge at which the core changes it

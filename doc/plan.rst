@@ -269,7 +269,9 @@ Estimation pass
 A pass computes the matrices of all 108 tiles into a matrix bank. It starts when
 no pass is running, the core's ``ENABLE`` is 1, no matrix bank is COMPLETE, and
 either the mode is adaptive with a statistics bank READY or the mode is fixed.
-At its start it latches the mode, the set, the fixed index, ``ITERATIONS``,
+A pass starts only between start sequences, so a pass that a sequence makes
+possible starts when it ends and uses the configuration that it copied. At its
+start it latches the mode, the set, the fixed index, ``ITERATIONS``,
 ``ALPHA``, the set's ``STEP`` and ``BETA``, the statistics bank (READY to
 SOLVE), a write bank (the matrix bank that is not ACTIVE, FREE to WRITE), the
 active bank as the previous matrix source, and ``blend = blend_allowed``. These
@@ -507,14 +509,14 @@ sof, each as a sticky bit in ``EVENTS``:
      - handshake of beat 12 TW
    * - ``FRAME_LONG``
      - a beat after the frame end
-     - handshake of that beat
+     - handshake of the first beat after the frame end
    * - ``FRAME_SHORT``
      - sof before the frame end, including a sof in mid-line
      - the start sequence of that sof
 
 A sof in mid-line sets ``FRAME_SHORT`` only. The cut line is not also reported
-as short. A frame with any error is still projected in full, but its statistics
-are discarded.
+as short. Lines after the frame end are checked too. A frame with any error is
+still projected in full, but its statistics are discarded.
 
 Start sequence
 --------------
@@ -531,9 +533,10 @@ Its steps, in order:
    one).
 3. Matrix banks. A COMPLETE bank becomes ACTIVE and the old ACTIVE one FREE,
    with ``BANK_SWITCH``, and ``blend_allowed`` is set.
-4. Configuration copy. If ``COMMIT`` is pending and the AXI reset is not active,
-   ``ENABLE``, ``MODE``, ``SET``, ``FIXED_INDEX``, ``GEOMETRY``, ``ITERATIONS``
-   and ``ALPHA`` are copied into the core at once and ``COMMIT`` is cleared.
+4. Configuration copy. If ``COMMIT`` is pending and the synchronized AXI reset
+   (two to three cycles behind the ``axi_rst_n`` pin) is not active, ``ENABLE``,
+   ``MODE``, ``SET``, ``FIXED_INDEX``, ``GEOMETRY``, ``ITERATIONS`` and
+   ``ALPHA`` are copied into the core at once and ``COMMIT`` is cleared.
    If ``ENABLE`` goes from 0 to 1, ``blend_allowed`` is cleared.
 5. If the new ``ENABLE`` is 1 and the mode adaptive, a statistics bank is taken
    for this frame, a FREE one if there is one and otherwise the READY one
@@ -543,7 +546,11 @@ Its steps, in order:
 
 ``pix_in_ready`` rises at most 64 cycles after the first cycle in which the sof
 beat is valid, for a sink that is ready. The sequence takes about 47 cycles.
-After the core reset the same bound counts from the release of the core reset.
+After the core reset, ``pix_in_ready`` rises for a beat without sof at most 64
+cycles after the release of the core reset (edge 10 in Reset release). A sof
+beat that is valid before the post-reset sequence ends waits for that sequence
+and then its own, and ``pix_in_ready`` rises for it at most 70 cycles after edge
+10 instead.
 ``FRAME_COUNT`` counts the start sequences caused by sof.
 
 A COMMIT that is pending in the first cycle in which the sof beat is valid is
@@ -631,9 +638,10 @@ the bench's random starts show that no output depends on them after reset. Count
        may rise at it, and ``core_reset`` releases
    * - 12
      - earliest AXI handshake
-   * - 11 to 74
-     - post-reset start sequence, ``pix_in_ready`` high at the latest 64
-       cycles after edge 10
+   * - 11 to 80
+     - post-reset start sequence, then that of a sof beat that waits for it,
+       ``pix_in_ready`` high at the latest 64 cycles after edge 10, 70 for a
+       sof beat
 
 The order matters because ``clk_axi`` is stopped during ``rst_n``, and the
 register file takes its reset values only at those three ``clk_axi`` edges. The
@@ -669,7 +677,8 @@ K and ``ALPHA`` 16), and ``STATUS`` reads 0.
 ``axi_rst_n`` is synchronized in the ``clk`` domain on both edges (no
 asynchronous clear), so its assertion reaches the AXI logic and the core side
 of the window only through the synchronizer and never disturbs logic that the
-core reads. While it is active the configuration copy is blocked. The 8-cycle
+core reads. Its synchronized copy blocks the configuration copy (Start
+sequence, step 4). The 8-cycle
 minimum covers the synchronizer, the read-modify-write in flight and the
 two-cycle held pulses, and gives the AXI flops at least three ``clk_axi``
 edges in reset. The handshake outputs (``pix_in_ready`` and ``pix_out_valid``
@@ -698,8 +707,8 @@ each port may accept a transfer is:
      - only after a request was taken
      - only after a request was taken
    * - ``pix_in``
-     - ``pix_in_ready`` high at the latest 64 cycles after edge 10, for a
-       source that is valid
+     - ``pix_in_ready`` high at the latest 64 cycles after edge 10, 70 for a
+       sof beat, for a source that is valid
      - not affected
    * - ``pix_out``
      - valid only for accepted pixels
@@ -1073,13 +1082,16 @@ reduction, the other spare cycle goes there.
 Scan and test
 =============
 
-Every flop except the synchronizers and the divider's phase flop is a scan flop
-(``SDFH`` cells swapped in after the floorplan), stitched by placement into 16
-chains of about equal length, 819 or 820 flops each. ``scan_in`` and
-``scan_out`` are declared in the RTL with the outputs tied low. ``scan_en`` is
-the shift enable and the test enable of the clock gates. In the ``shift`` mode
-``test_mode`` is 1, ``rst_n`` is held inactive by case analysis, and ``clk``
-runs at 100 MHz. All flops shift on the one clock.
+Every flop is a scan flop (``SDFH`` cells swapped in after the floorplan) except
+the twelve flops of ``spe_clock_div``: ``phase``, ``release_count[2:0]``,
+``axi_reset``, ``core_reset``, ``core_port_enable``, ``axi_port_enable`` and
+both stages of each of the two reset synchronizers. The scan flops are stitched
+by placement into 16 chains of about equal length, 819 or 820 flops each.
+``scan_in`` and ``scan_out`` are declared in the RTL with the outputs tied low,
+and the stitching replaces each tie with the last flop of the chain. ``scan_en``
+is the shift enable and the test enable of the clock gates. In the ``shift``
+mode ``test_mode`` is 1, ``rst_n`` is held inactive by case analysis, and
+``clk`` runs at 100 MHz. All flops shift on the one clock.
 
 
 Verification
