@@ -379,10 +379,12 @@ Counting the first ``clk`` edge that samples ``rst_n`` high as edge 1:
        ready outputs may rise, and the core leaves reset
    * - 12
      - earliest AXI handshake
-   * - 11 to 80
-     - start sequence after reset, then that of a sof beat that waits for it,
-       with ``pix_in_ready`` high at the latest 64 cycles after edge 10, 70 for
-       a sof beat, for a source that holds a valid beat
+   * - 11 to 31
+     - start sequence after reset
+   * - 32 to 80
+     - line 0 prepared, after the start sequence of a sof beat first sampled
+       valid by edge 31 if the source holds one, and ``pix_in_ready`` high as
+       the next table states
 
 The first cycle in which each port may accept a transfer is then:
 
@@ -401,8 +403,10 @@ The first cycle in which each port may accept a transfer is then:
      - only after a request was taken
      - only after a request was taken
    * - ``pix_in``
-     - ``pix_in_ready`` high at the latest 64 cycles after edge 10, 70 for a
-       sof beat
+     - ``pix_in_ready`` high at the latest 64 cycles after edge 10 for a beat
+       without sof and 70 for a sof beat first sampled valid by edge 31; for a
+       sof beat first sampled valid later, at the latest 64 cycles after it is
+       first valid
      - not affected
    * - ``pix_out``
      - valid only for accepted pixels

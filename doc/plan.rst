@@ -270,7 +270,8 @@ A pass computes the matrices of all 108 tiles into a matrix bank. It starts when
 no pass is running, the core's ``ENABLE`` is 1, no matrix bank is COMPLETE, and
 either the mode is adaptive with a statistics bank READY or the mode is fixed.
 A pass starts only between start sequences, so a pass that a sequence makes
-possible starts when it ends and uses the configuration that it copied. At its
+possible starts in the cycle after it ends, while the interpolator prepares line
+0, and uses the configuration that it copied. At its
 start it latches the mode, the set, the fixed index, ``ITERATIONS``,
 ``ALPHA``, the set's ``STEP`` and ``BETA``, the statistics bank (READY to
 SOLVE), a write bank (the matrix bank that is not ACTIVE, FREE to WRITE), the
@@ -541,16 +542,20 @@ Its steps, in order:
 5. If the new ``ENABLE`` is 1 and the mode adaptive, a statistics bank is taken
    for this frame, a FREE one if there is one and otherwise the READY one
    (reclaimed, ``STATS_DROPPED``). Otherwise no statistics are collected.
-6. ``RECIP_W`` and ``RECIP_H`` are computed (serial divider, about 18 cycles) and
-   the interpolator prepares line 0. Then ``pix_in_ready`` may rise.
+6. ``RECIP_W`` and ``RECIP_H`` are computed (serial divider, about 18 cycles).
+   This ends the sequence, 21 cycles after the first edge that samples the sof
+   beat valid. The sequence after the core reset ends at edge 31, 21 cycles
+   after edge 10 in Reset release.
 
-``pix_in_ready`` rises at most 64 cycles after the first cycle in which the sof
-beat is valid, for a sink that is ready. The sequence takes about 47 cycles.
-After the core reset, ``pix_in_ready`` rises for a beat without sof at most 64
-cycles after the release of the core reset (edge 10 in Reset release). A sof
-beat that is valid before the post-reset sequence ends waits for that sequence
-and then its own, and ``pix_in_ready`` rises for it at most 70 cycles after edge
-10 instead.
+The interpolator then prepares line 0, and ``pix_in_ready`` rises about 25
+cycles after the sequence ends, about 46 cycles after the first edge that
+samples the sof beat valid, and at most 64 cycles after the first cycle in
+which it is valid, for a sink that is ready. After the core reset, ``pix_in_ready`` rises for
+a beat without sof at most 64 cycles after the release of the core reset (edge
+10 in Reset release). A sof beat that is first sampled valid at edge 31 or
+earlier waits for the post-reset sequence and then its own, and
+``pix_in_ready`` rises for it at most 70 cycles after edge 10 instead. A sof beat
+first sampled valid later meets the 64-cycle bound.
 ``FRAME_COUNT`` counts the start sequences caused by sof.
 
 A COMMIT that is pending in the first cycle in which the sof beat is valid is
@@ -638,10 +643,12 @@ the bench's random starts show that no output depends on them after reset. Count
        may rise at it, and ``core_reset`` releases
    * - 12
      - earliest AXI handshake
-   * - 11 to 80
-     - post-reset start sequence, then that of a sof beat that waits for it,
-       ``pix_in_ready`` high at the latest 64 cycles after edge 10, 70 for a
-       sof beat
+   * - 11 to 31
+     - post-reset start sequence
+   * - 32 to 80
+     - line 0 prepared, after the start sequence of a sof beat first sampled
+       valid by edge 31 if the source holds one; ``pix_in_ready`` rises as
+       Start sequence states
 
 The order matters because ``clk_axi`` is stopped during ``rst_n``, and the
 register file takes its reset values only at those three ``clk_axi`` edges. The
@@ -707,8 +714,8 @@ each port may accept a transfer is:
      - only after a request was taken
      - only after a request was taken
    * - ``pix_in``
-     - ``pix_in_ready`` high at the latest 64 cycles after edge 10, 70 for a
-       sof beat, for a source that is valid
+     - ``pix_in_ready`` rises as Start sequence states, for a source that is
+       valid
      - not affected
    * - ``pix_out``
      - valid only for accepted pixels
