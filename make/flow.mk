@@ -49,8 +49,8 @@ $(eval $(call content_stamp,floorplan,flow/config.mk $(SCRIPTS)/floorplan.tcl $(
 $(eval $(call content_stamp,pdn,$(SCRIPTS)/pdn.tcl))
 $(eval $(call content_stamp,place,flow/config.mk $(SDC_FILES) $(SCRIPTS)/timing_setup.tcl $(SCRIPTS)/scan_swap.py \
   $(SCRIPTS)/global_place.tcl $(SCRIPTS)/stitch_chains.py $(SCRIPTS)/place.tcl))
-$(eval $(call content_stamp,cts,$(SCRIPTS)/cts.tcl $(SCRIPTS)/restitch_chains.tcl $(SCRIPTS)/check_tree.tcl $(SCRIPTS)/timing_setup.tcl $(SDC_FILES)))
-$(eval $(call content_stamp,groute,$(SCRIPTS)/global_route.tcl $(SCRIPTS)/port_registers.tcl $(SCRIPTS)/timing_setup.tcl $(SDC_FILES)))
+$(eval $(call content_stamp,cts,$(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_slew.tcl $(SCRIPTS)/restitch_chains.tcl $(SCRIPTS)/check_tree.tcl $(SCRIPTS)/timing_setup.tcl $(SDC_FILES)))
+$(eval $(call content_stamp,groute,$(SCRIPTS)/global_route.tcl $(SCRIPTS)/clock_slew.tcl $(SCRIPTS)/port_registers.tcl $(SCRIPTS)/timing_setup.tcl $(SDC_FILES)))
 $(eval $(call content_stamp,route,$(SCRIPTS)/detail_route.tcl))
 $(eval $(call content_stamp,route_repair,$(SCRIPTS)/route_repair.tcl))
 $(eval $(call content_stamp,eco,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_vt.tcl $(SCRIPTS)/vt_cells.tcl \

@@ -133,6 +133,60 @@ set status [catch {
   set macro_lates [lmap row $macro_rows {lindex $row 1}]
   set macro_leads [lmap row $macro_rows {lindex $row 3}]
 
+  # clock-path slew
+  # The SDC's set_max_transition -clock_path holds every pin of the clock network to 60 ps at
+  # every corner: the port, each tree buffer's input and output, each clock gate's clock input
+  # and output, and the register and macro clock pins. The network is traced here from the clk
+  # port through every cell that is not a register, a latch or a macro, and through a clock
+  # gate's CLK pin only. Each pin's slew is the larger of rise and fall at this corner.
+  set clock_slew_limit 60.0
+  proc is_clock_endpoint {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [$master getName]]}]
+  }
+  set clock_network {}
+  set frontier [list [[$block findBTerm clk] getNet]]
+  set seen_nets {}
+  while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen_nets [$net getId]]} continue
+    dict set seen_nets [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      dict set clock_network [$bterm getName] 1
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      dict set clock_network "[$inst getName]/[[$iterm getMTerm] getName]" 1
+      if {![$iterm isInputSignal] || [is_clock_endpoint $inst]} continue
+      if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+  set clock_slews {}
+  foreach name [dict keys $clock_network] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "clock-network pin $name not found in the timer"
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "no slew at clock-network pin $name"
+    }
+    lappend clock_slews [list $name $slew]
+  }
+  set clock_slews [lsort -real -decreasing -index 1 $clock_slews]
+  set clock_slew_over 0
+  foreach entry $clock_slews {
+    if {[lindex $entry 1] > $clock_slew_limit} {
+      incr clock_slew_over
+    }
+  }
+
   # skew from OpenSTA
   sta::redirect_string_begin
   report_clock_skew -setup
@@ -219,6 +273,12 @@ set status [catch {
   puts [format $row "SRAM clock pin, latest late arrival" [format %.1f [tcl::mathfunc::max {*}$macro_lates]] "" ""]
   puts [format $row "SRAM lead on the clk mean, smallest" [format %.1f [tcl::mathfunc::min {*}$macro_leads]] "" "plan about $macro_lead_plan at slow"]
   puts [format $row "SRAM lead on the clk mean, largest" [format %.1f [tcl::mathfunc::max {*}$macro_leads]] "" ""]
+  puts [format $row "clock-network pins ([llength $clock_slews]), worst slew" [format %.1f [lindex $clock_slews 0 1]] \
+    [format %.0f $clock_slew_limit] [expr {$clock_slew_over ? "FAIL" : "PASS"}]]
+  puts [format $row "clock-network pins over the slew limit" $clock_slew_over 0 ""]
+  if {$clock_slew_over} {
+    incr failures
+  }
   puts [format $row "hold buffers (hold<N> instances)" $hold_buffers "" "budget $hold_budget"]
   puts [format $row "hold buffers reaching an SRAM input" $hold_at_macros "" ""]
   puts [format $row "delay cells (HB, DLY, DEL masters)" $delay_cells "" ""]
@@ -232,6 +292,11 @@ set status [catch {
   }
   puts ""
   puts "hold buffers by master: [expr {[dict size $hold_masters] ? $hold_masters : "none"}]"
+  puts ""
+  puts [format "%-50s %9s" "clock-network pin, slowest 20" slew]
+  foreach entry [lrange $clock_slews 0 19] {
+    puts [format "%-50s %9.1f" {*}$entry]
+  }
 
   if {$unclocked} {
     incr failures

@@ -292,6 +292,21 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# clock-network slew
+# Before the branches are balanced, the drivers of the clock nets over 60 ps on these estimates
+# are upsized (clock_slew.tcl, first step only). The estimate takes 1.6 times the wire and reads
+# high: at sign-off of a build of commit 5e5840a, clkbuf_leaf_38_clk_regs/A read 118.1 ps at SS
+# where this estimate reads 154.0 ps, and clkbuf_leaf_35_u_interp/lower_clock/A 113.5 ps at TT
+# where it reads 204.8. Copies and repeaters made on it (first trial of this stage) went on
+# up the tree, since each copy's input wire lands on the net above: after four passes 43 pins
+# were still over 60 ps, clknet_0_clk at 272 ps, and the register mean had moved from 363.6 to
+# 416.5 ps. The global route repairs the rest on routed parasitics.
+source [file join [file dirname [info script]] clock_slew.tcl]
+repair_clock_slew_pass 60.0 "tree" upsize
+estimate_parasitics -placement
+lassign [clock_slew_summary 60.0] over worst
+puts [format "clock slew (tree): %d clock-network pins over 60 ps, worst %.1f ps" $over $worst]
+
 proc clock_arrivals {clock_name} {
   set arrivals {}
   foreach pin [get_pins -of_objects [all_registers -clock $clock_name -edge_triggered] -filter "is_clock == 1"] {

@@ -59,6 +59,25 @@ proc load_route_parasitics {name} {
   }
 }
 
+# clock-network slew on the first routes
+# The tree step repairs the clock network's slew on placement estimates. The routes show the
+# rest: each pass repairs the nets over 50 ps on the routed parasitics (clock_slew.tcl), 10 ps
+# inside the SDC's 60 ps for what detailed routing adds, and routes the changed nets.
+source [file join [file dirname [info script]] clock_slew.tcl]
+set clock_slew_target 50.0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  load_route_parasitics 6_1_groute_clock$pass
+  lassign [clock_slew_summary $clock_slew_target] over worst
+  puts [format "clock slew (global route, pass %d): %d clock-network pins over %.0f ps, worst %.1f ps" \
+    $pass $over $clock_slew_target $worst]
+  if {!$over} break
+  global_route -resistance_aware -start_incremental
+  set changed [repair_clock_slew_pass $clock_slew_target "global route, pass $pass"]
+  detailed_placement
+  global_route -resistance_aware -end_incremental
+  if {!$changed} break
+}
+
 # Margins from the correlation of groute-1 (0.00 ps setup, +3.96 ps hold at 5 ps margins on
 # these estimates) with route-1 on extracted parasitics (-31.1 ps and -22.4 ps): setup loses
 # about 30 ps and hold about 25 ps to detailed routing. Repair aims 20 and 15 ps clear of that,
@@ -186,6 +205,8 @@ foreach round {1 2} {
   set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
   if {$round == 1} {
     puts "port registers: [balance_port_registers 20.0 12.0] changes"
+  } else {
+    repair_clock_slew_pass $clock_slew_target "global route, round 2"
   }
   detailed_placement
   global_route -resistance_aware -end_incremental -congestion_report_file $report_dir/congestion_repair$round.rpt
@@ -204,6 +225,8 @@ write_guides $out_dir/6_1_groute.guide
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 estimate_parasitics -global_routing
 report_port_registers "global route"
+lassign [clock_slew_summary 60.0] over worst
+puts [format "clock slew (global route, end): %d clock-network pins over 60 ps, worst %.1f ps" $over $worst]
 report_design_area
 report_wns
 report_tns
