@@ -1017,7 +1017,8 @@ are tapped earlier on the ungated tree, SRAM and divider taps longer than 25 um
 get a buffer at the tap point, registers on port paths move toward their mean
 arrival, and the scan chains are restitched by arrival. The step ends with a
 structure check that fails when a macro is clocked through any gate but its own.
-The constraints hold clock slew to 60 ps at every corner. Global route runs in
+The constraints hold clock slew to 60 ps at every corner, at every pin of the clock network
+(see Clock-network slew below). Global route runs in
 resistance-aware mode, which weighs each layer's resistance in the layer choice.
 In the default mode one interpolator clock net took a 158 um detour round the
 congested channel above the matrix RAMs, and the latest ``clk`` register reached
@@ -1060,6 +1061,35 @@ figures differ from signoff-6's by routing alone: the latest ``clk`` register is
 251.4 and 222.2 ps and the latest ``clk_axi`` register at 289.7, 228.3 and 195.8 ps at SS, TT
 and FF, port register skew on ``clk`` is 38.5 ps at SS, the macros lead by -17.6 to +59.6 ps,
 and the block holds 6,972 hold buffers.
+
+Clock-network slew. The SDC sets the 60 ps limit with ``set_max_transition -clock_path``, so it
+binds every pin of the clock network: the tree buffers' and clock gates' pins as well as the
+register clock pins. The clock-pin figures above (24.1 ps at TT) are register pins only. A
+sign-off build of commit 5e5840a read 228 clock-network pins over the limit at SS, 174 at TT
+and 169 at FF, the worst ``clkbuf_leaf_38_clk_regs/A`` at 118.1 ps at SS; they lie on upper
+tree nets whose buffers stand 50 to 140 um apart, on clock gates that drive their whole branch,
+and on tap buffers with one long wire to a gate (run cts-8). The timer's max-slew report in
+the flow's stages lists data pins only, so the flow traces the clock network itself, from the
+``clk`` port through buffers and the ``CLK`` pin of clock gates (``flow/scripts/clock_slew.tcl``).
+The tree step upsizes the drivers of the nets over 60 ps on its estimate (``BUFx16f`` to
+``BUFx24``, ``ICGx5`` to ``ICGx8DC``) before the branches are balanced. Copies and repeaters
+made on that estimate went on up the tree, since the estimate reads the wire high (154.0 ps
+where sign-off read 118.1) and each copy's input wire lands on the net above; in run cts-8 the
+register mean at SS moved from 363.6 to 416.5 ps and 43 pins stayed over 60 ps, so the tree
+step only upsizes. The global route then repairs each net over 50 ps on routed parasitics, whose
+figures are close to sign-off's (118.4 ps against 118.1 on the same build, run cts-8): by
+upsizing its driver, by a copy of the driver, fed from the same inputs, for the half of its
+loads farther from the driver, or by a repeater halfway to a single load (and to all loads
+of the buffer at the ``clk`` pin), in up to three passes before its repair rounds and once
+more after the second round's hold repair, since the port-register balance adds taps. The
+divider's gate is upsized but never copied, since its output is the source of ``clk_axi``. The
+clock report (``make clock-report``) fails on any clock-network pin over 60 ps at its corner.
+In run signoff-11 the global route's first passes took the pins over 50 ps from 266 (worst
+118.1 ps) to 24 (64.5 ps), and the pass after the second round's hold repair, which copied
+four clock gates, left 21 pins over 60 ps (88.7 ps) at the end of the stage. On our extraction
+of the detailed route the clock report reads 37 of 16,086 clock-network pins over 60 ps at SS
+(worst 98.7 ps, the ``CLK`` pin of a gate copied in that last pass), 21 at TT and 22 at FF:
+the limit is not met yet. The latest ``clk`` register is at 318.4 ps at SS there.
 
 LVT is the main flavour (flops, most logic). SLVT is used on the clock tree, on
 critical paths, on the drivers of the few routed nets over the slew limit, and

@@ -44,3 +44,5 @@ release-2,dd0c786,sign-off,5.09,,4.46,0,0 router violations,,"signoff run signof
 signoff-8,dd0c786,sign-off,12.2,,7.1,0,2 router markers,,"make signoff at e78f678 (variant F of gpl-time: synthesis buffers removed before global placement) from an empty build folder: global placement 10.4 min (22), groute +8.07/+13.45 ps, 804,928 um with 2 M3 spacing markers at scan-enable pins beside a VSS strap column, ECO +8.7/+7.8 ps with 2 slew pins on our extraction; sign-off: slack passes (setup +12.2 ps SS, hold +7.1 ps FF), SIGNOFF FAIL, 26 passed: clocks fail on port register skew 51.2 ps at SS (45.5), routing on the 2 markers; every own script passes, hold buffers 7,169; variant F taken out of the flow (runs/signoff-8.rst)"
 signoff-9,dd0c786,sign-off,9.46,,7.88,0,1 router marker,,"make cts THREADS=14 at e159538 (variant F) from an empty build folder, then make signoff THREADS=14 SIGNOFF_ARGS=--record at db0ba9b (global route balances the clk port registers on routed parasitics): groute +8.51/+14.07 ps, port registers -30.9..+20.5 ps on its estimates (was -70.2); 805,061 um with 1 M3 spacing marker (net15540 against a VSS via pad, at one of signoff-8's two spots); ECO +3.5/+8.4 ps, 163 SLVT swaps; sign-off SIGNOFF FAIL, 26 passed: slack passes (setup +9.5 ps SS, hold +7.9 ps FF), clocks fail on port register skew 45.53 ps at FF (45.45; SS 45.27, TT 44.73, u_solver/column[0]_reg late), routing on the marker; every own script passes, hold buffers 7,234 (runs/signoff-9.rst)"
 groute-10,dd0c786,ECO (own extraction),2.1,,5.9,0,0 router violations,,"make signoff at 5f34e83 from an empty build folder through the tree step, then five global routes on that tree (commits 5f34e83, b093fd3, a466a23, d42807c, 8ddda04): the 12 ps late window left u_solver/column[0]_reg at +20.7 ps on the estimates; a buffer of its own took it to +33.3 ps (beside it) and +29.5 ps (beside its leaf buffer); retapping its late leaf buffer gave -29.8..+16.1 ps about the port register mean, setup +8.67/hold +13.87 ps; then route 804,800 um with 0 violations, route-repair with no marker, ECO +2.1/+5.9 ps with 2 slew pins on our extraction (152 SLVT); not signed off (runs/groute-10.rst)"
+cts-8,dd0c786,clock tree,,,,,not routed,,"clock-network slew (the SDC's 60 ps -clock_path limit on every tree pin) on the placed database of a 5e5840a build: the tree step's estimate reads 82 nets over 60 ps (worst 212.3 ps, wire-bound upper nets, gates driving their branch, long tap wires) and high against sign-off (154.0 against 118.1 ps); full repair on that estimate cascaded up the tree (43 pins still over after four passes, register mean 363.6 to 416.5 ps) and was dropped; upsizing only in the tree step, repair on routed parasitics at global route, whose worst (118.4 ps) matched sign-off's 118.1 (runs/cts-8.rst)"
+signoff-11,dd0c786,detailed route (own extraction),-30.9,-487.1,-3.2,0,1 router marker repaired,,"make signoff THREADS=14 SIGNOFF_ARGS=--record at e595cc4, stages up to placement copied from a 5e5840a build: global route passes 266 -> 59 -> 24 clock-network pins over 50 ps (worst 118.1 -> 64.5 ps), 21 over 60 ps at the end of the stage after the second round's pass (88.7 ps), setup -21.03/hold +2.78 ps; route 1 marker, repaired; clock report on our extraction of the route: 37/21/22 clock-network pins over 60 ps at SS/TT/FF (worst 98.7 ps), clk latest 318.4 ps at SS, 7,565 hold buffers; the ECO stopped on a timer assertion in its third setup pass; not through sign-off (runs/signoff-11.rst)"

@@ -1,4 +1,5 @@
-# Clock tree figures at one corner: insertion delay, SRAM clock lead, skew and hold buffers
+# Clock tree figures at one corner: insertion delay, SRAM clock lead, skew, hold buffers and the
+# slew of every clock-network pin
 # A failed step must still end with a verdict line, so the whole run sits in one catch.
 set status [catch {
   source $::env(KIT_DIR)/kit.tcl

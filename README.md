@@ -42,9 +42,10 @@ a buffer each, late clock gates tapped through a tap buffer) and in the global r
 c15b827: nets with many loads over a wide box are split with a buffer for the far half, and the
 AXI inputs' hold is repaired 23 ps early so that the shift-mode check is met, run groute-9).
 
-Main's layout flow differs from the release's in global placement, global route and a
+Main's layout flow differs from the release's in global placement, global route, a
 route-repair stage after detailed routing (commits e159538, 3e61d59, de7ad6b, db0ba9b, 5f34e83,
-c683c27, a466a23 and 8ddda04), and no whole run of it has signed off yet (see Open).
+c683c27, a466a23 and 8ddda04) and the clock network's slew repair in the tree step and the
+global route (commit e595cc4), and no whole run of it has signed off yet (see Open).
 
 ## Release 1.0
 
@@ -76,7 +77,8 @@ release 1.1 (commit c15b827); release 1.0's are in `runs/release-1.rst` and sign
 | setup and hold slack in sign-off, every mode and corner | 0 | setup +5.1 ps (func SS), hold +4.5 ps (func and shift FF) | signoff-7 |
 | gate-level simulation, equivalence, LVS, routing, DRC, IR drop, power grid | pass | pass (DRC on the 111 of 551 windows that the command draws) | signoff-7 |
 | sign-off verdict | SIGNOFF PASS | `make signoff`: SIGNOFF FAIL with 27 checks passing, failed only on the stale electrical pending row; `--release` on the same build after removing it: **SIGNOFF PASS**, 29 checks | signoff-7, release-2 |
-| port register skew on `clk`, clock slew | 45.5 ps, 60 ps | 38.5 ps at SS; 24.1 ps at TT | signoff-7 |
+| port register skew on `clk`, register clock-pin slew | 45.5 ps, 60 ps | 38.5 ps at SS; 24.1 ps at TT | signoff-7 |
+| clock-network slew, every pin (`set_max_transition -clock_path`) | 60 ps at every corner | not met: 37 of 16,086 pins over at SS (worst 98.7 ps), 21 at TT, 22 at FF, on our extraction of the detailed route (a sign-off build of 5e5840a: 228, 174 and 169 pins, worst 118.1 ps at SS) | signoff-11 (clock report), not through sign-off |
 | data slew | 0.32 ns | 0 pins over; worst 0.295 ns at SS (signoff-6: 31 pins, 0.399 ns) | signoff-7 |
 | power at TT on the workload | | 42.32 mW | signoff-7 |
 | insertion delay, clk / through the divider | 350 / 420 ps | 308.8 / 289.7 ps at SS, 251.4 / 228.3 at TT, 222.2 / 195.8 at FF (latest register) | signoff-7, clock report |
@@ -113,7 +115,7 @@ route of run signoff-9: synthesis 2.3 minutes, global placement 8.0, placement 3
 minutes of checks after it, with the functional checks (mutants 731 s) done before placement.
 In a fresh clone of commit 0bc180c, with nothing else running, it took 788 s: synthesis 1.8
 minutes, global placement 5.5, placement 3.3 and 2.2 minutes of checks after it. CI at the
-landing of commit 87a3ba2 passed in 762 s.
+landing of commit 87a3ba2 passed in 762 s, and at the landing of commit 5e5840a in 633 s.
 
 | command | what it does |
 |---|---|
@@ -126,10 +128,10 @@ landing of commit 87a3ba2 passed in 762 s.
 | `make floorplan pdn place` | floorplan, power grid, scan swap, global placement, chain stitch, repair and detailed placement |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets, in both modes, and checks that each supply's grid is connected (four sessions, side by side under `make -j`) |
 | `make picture`, `make picture-routed` | `runs/layout_placed.png` from the placed database, `runs/layout_routed.png` from the final one |
-| `make cts groute route eco final gds` | clock tree with the SRAM and divider taps and its structure check (`flow/scripts/cts.tcl`, `flow/scripts/check_tree.tcl`, runs cts-4 and cts-5), global route with setup and hold repair and the port-register balance, detailed route on M2 to M7, the route-repair stage (`make route-repair`: moves a signal net's via access off a supply via stack where the router left a spacing marker, each move judged by the router's rule check), the ECO stage (by default threshold-voltage swaps on the routed wires, timed on our extraction: LVT to SLVT for setup and slew, LVT to RVT for hold in both modes; `ECO_MODE=reroute` repairs with sizing and buffers and routes again), fill and the final database, GDS through KLayout |
+| `make cts groute route eco final gds` | clock tree with the SRAM and divider taps and its structure check (`flow/scripts/cts.tcl`, `flow/scripts/check_tree.tcl`, runs cts-4 and cts-5), the clock network's slew repair in the tree step (upsizing) and the global route (upsizing, copies of a driver, repeaters; `flow/scripts/clock_slew.tcl`, run cts-8), global route with setup and hold repair and the port-register balance, detailed route on M2 to M7, the route-repair stage (`make route-repair`: moves a signal net's via access off a supply via stack where the router left a spacing marker, each move judged by the router's rule check), the ECO stage (by default threshold-voltage swaps on the routed wires, timed on our extraction: LVT to SLVT for setup and slew, LVT to RVT for hold in both modes; `ECO_MODE=reroute` repairs with sizing and buffers and routes again), fill and the final database, GDS through KLayout |
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, netlists, SPEF, Liberty for SS, TT and FF (each from a session with that corner alone, without the port driving cell), SDC for both modes |
 | `make scan-shift` | shifts a random pattern through all 16 chains of the laid-out netlist in Icarus |
-| `make own-checks` | GDS layers (nothing above M7), SLVT share, clock report (insertion, SRAM clock lead, hold cells) |
+| `make own-checks` | GDS layers (nothing above M7), SLVT share, clock report (insertion, SRAM clock lead, hold cells, and the slew of every clock-network pin against the SDC's 60 ps, at each corner) |
 | `make signoff` | builds GDS and views, runs `signoff run signoff/arjuno_spe.toml` and then the own scripts; an own script that fails must stand in `signoff/pending` |
 
 ## Closed
@@ -198,7 +200,34 @@ landing of commit 87a3ba2 passed in 762 s.
 ## Open
 
 Release 1.1 is signed off (run release-2), and nothing is pending for it. Main's layout flow
-has moved on since (first item). What stays open:
+has moved on since (second item). What stays open:
+
+- Clock-network slew. The SDC holds every pin of the clock network to 60 ps at every corner
+  (`set_max_transition -clock_path`), tree buffer and clock gate pins as well as register clock
+  pins, and neither the sign-off command's electrical check nor the flow's max-slew reports show
+  those pins. A sign-off build of commit 5e5840a read, all on clock paths:
+  `arjuno_spe:electrical:slew/func/SS` 228 pins over (worst `clkbuf_leaf_38_clk_regs/A`
+  0.1181 ns, `clkbuf_4_1_0_u_former/clk_ring/A` 0.1144 ns), `arjuno_spe:electrical:slew/func/TT`
+  174 pins (0.1157 ns), `arjuno_spe:electrical:slew/func/FF` 169 pins (0.1198 ns at
+  `clkbuf_leaf_35_u_interp/lower_clock/A`), `arjuno_spe:electrical:slew/shift/SS` 228 pins
+  (0.1181 ns), and two more electrical items. The flow now repairs the clock network (commit
+  e595cc4, `flow/scripts/clock_slew.tcl`, run cts-8), and the clock report fails on any
+  clock-network pin over 60 ps. In run signoff-11 (`runs/signoff-11.rst`), the clock report on
+  its detailed route and our extraction (the ECO stage's SPEF) reads 37 clock-network pins over
+  60 ps at SS (worst 98.7 ps), 21 at TT (95.9 ps) and 22 at FF (97.3 ps), of 16,086. The run
+  has not reached the sign-off command (its ECO stage stopped on an assertion in the timer, see
+  signoff-11), so the named items stand as the build of 5e5840a left them and stay missed: by
+  our figures the clock network still misses the limit at every corner, in both modes, since
+  shift times the same tree against the same limit. The slowest pins are the `CLK` inputs of
+  three clock gates that the second global-route round copied (`u_former/u_matrix_gate`,
+  98.7 ps at SS, `u_array/u_product_gate`, `u_stats/u_sum_gate`), the originals of those gates
+  (74 to 79 ps), and three buffers copied in the first pass (`clkbuf_slew_10` to `_12`, 76 to
+  82 ps). That round's clock pass runs after the round's hold repair and the port-register
+  balance's new taps, and each copy of a gate loads the net that feeds the gate, with no later
+  pass to see the result (21 pins over 60 ps at the end of the global route, worst 88.7 ps,
+  against 24 pins over 50 ps and a worst of 64.5 ps after the passes before the rounds). A
+  pass after the last incremental route, in a session of its own like the first passes and
+  repairing the feeding net before a gate is copied, has not been written or run.
 
 - The layout flow on main is not release 1.1's and is not signed off. Global placement removes
   the synthesis buffers first (variant F of run gpl-time), which brings `.ci/run` to 762 to
@@ -222,8 +251,16 @@ has moved on since (first item). What stays open:
   (the stage had none to move), and the ECO stage reached +2.1 ps setup and +5.9 ps hold on our
   extraction with two pins over the slew limit there (345 ps against 320 at
   `u_interp/fill_lower[66]_reg/D`, whose input sign-off read at 292 ps in signoff-9). None of
-  this has been through the sign-off command yet: the next step is one `make signoff` from an
-  empty build folder, and a release from it if it passes.
+  this has been through the sign-off command yet. The whole run of commit e595cc4 (run
+  signoff-11, with the clock-network slew repair) stopped in the ECO stage: in its third setup
+  pass the timer stopped on an assertion (`std::vector<sta::TableBlock<sta::Edge>*>::operator[]`,
+  signal 6), at the same point in two attempts on the same database, after 386 and 13 cells had
+  gone to SLVT; the cause is not found. Its global route ended at -21.03 ps setup (two
+  clock-gating checks at the `ENA` pins of `u_former/u_matrix_gate` and of its copy made after
+  the round's setup repair, and one register at -0.54 ps) and +2.78 ps hold, and the ECO stage
+  read -30.9 ps setup and -3.2 ps hold on our extraction before its swaps. The next step is one
+  `make signoff` from an empty build folder once the ECO stage runs through, and a release from
+  it if it passes.
 - Detailed routing does not repeat at a fixed thread count: release-1 and route-2 ran the same
   global route at 14 threads and differ by 30 um of wire, 22 ps of setup before the ECO and 32
   slew pins. Figures from a stage-by-stage build therefore need a run from an empty build folder
