@@ -1089,7 +1089,9 @@ In run signoff-11 the global route's first passes took the pins over 50 ps from 
 four clock gates, left 21 pins over 60 ps (88.7 ps) at the end of the stage. On our extraction
 of the detailed route the clock report reads 37 of 16,086 clock-network pins over 60 ps at SS
 (worst 98.7 ps, the ``CLK`` pin of a gate copied in that last pass), 21 at TT and 22 at FF:
-the limit is not met yet. The latest ``clk`` register is at 318.4 ps at SS there.
+the limit is not met yet. The latest ``clk`` register is at 318.4 ps at SS there. Copying a
+clock gate moves its slew to the net that feeds the gate: the same passes run after the
+port-register balance instead did not converge and spread the port registers (run cts-8).
 
 LVT is the main flavour (flops, most logic). SLVT is used on the clock tree, on
 critical paths, on the drivers of the few routed nets over the slew limit, and

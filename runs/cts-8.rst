@@ -86,3 +86,33 @@ over 60 ps at its corner. On the placed database of the 5e5840a build (no tree: 
 port net drives every register) at SS on the placement estimate it failed, as it must:
 13,260 clock-network pins, all over the limit, worst 20,563.9 ps. Its figures on the detailed
 route of run signoff-11 are in ``runs/signoff-11.rst``.
+
+Third trial: the passes again after the balance, not inside a round
+--------------------------------------------------------------------
+
+Not in the flow. On the tree of run signoff-11 (its ``5_cts.odb``), the global-route stage at
+14 threads with two changes: the pass after the second round's hold repair replaced by up to
+three passes after the first round's port-register balance, each in an incremental session of
+its own, before the second round's repair; and a copy waits for a later pass while the net that
+feeds its driver is itself over the target. The passes before the rounds and the first round
+repeat signoff-11's figures exactly. After the balance::
+
+  clock slew (global route, balance pass 1): 34 clock-network pins over 50 ps, worst 84.0 ps
+  clock slew (global route, balance pass 1): 5 nets over 50 ps; 1 drivers upsized, 4 copied, 0 repeaters, 0 waiting for the net above; 0 idle buffers removed
+  clock slew (global route, balance pass 2): 19 clock-network pins over 50 ps, worst 77.7 ps
+  clock slew (global route, balance pass 2): 3 nets over 50 ps; 0 drivers upsized, 3 copied, 0 repeaters, 0 waiting for the net above; 0 idle buffers removed
+  clock slew (global route, balance pass 3): 21 clock-network pins over 50 ps, worst 83.4 ps
+  clock slew (global route, balance pass 3): 3 nets over 50 ps; 1 drivers upsized, 1 copied, 0 repeaters, 1 waiting for the net above; 0 idle buffers removed
+  port registers, repair round 2: 352 at a mean of 304.2 ps, earliest former_matrix_write_data\[7\]_reg -47.9 ps, latest u_former\/product_low\[14\]_reg +32.7 ps
+
+The passes do not converge (the worst goes 84.0, 77.7, 83.4 ps): copying a clock gate moves
+its slew to the net that feeds it. And the port registers, balanced just before, spread to
+-47.9..+32.7 ps about their mean (signoff-11 at the same point: -27.7..+21.0 ps), with setup
+at -119.9 ps before the second round's repair (-65.3 ps in signoff-11). So a copy is the wrong
+remedy for a clock gate whose slew comes from its input and its branch's wires; the late slew
+repair and the port-register balance work against each other.
+
+At the end of that stage: 21 clock-network pins over 60 ps (worst 77.1 ps; signoff-11: 21 and
+88.7 ps), setup -2.16 ps and hold +1.10 ps (signoff-11: -21.03 and +2.78 ps), and the port
+registers at -48.1..+32.9 ps about their mean (signoff-11: -21.5..+21.9 ps), beyond the 45.5 ps
+that sign-off allows. Not routed.

@@ -225,9 +225,14 @@ has moved on since (second item). What stays open:
   82 ps). That round's clock pass runs after the round's hold repair and the port-register
   balance's new taps, and each copy of a gate loads the net that feeds the gate, with no later
   pass to see the result (21 pins over 60 ps at the end of the global route, worst 88.7 ps,
-  against 24 pins over 50 ps and a worst of 64.5 ps after the passes before the rounds). A
-  pass after the last incremental route, in a session of its own like the first passes and
-  repairing the feeding net before a gate is copied, has not been written or run.
+  against 24 pins over 50 ps and a worst of 64.5 ps after the passes before the rounds).
+  Passes after the port-register balance instead, each in a session of its own and waiting
+  while the feeding net is over too (third trial of run cts-8, not in the flow), did not
+  converge (worst 84.0, 77.7, 83.4 ps; 21 pins over 60 ps at the end of the stage, worst
+  77.1 ps) and spread the port registers to -48.1..+32.9 ps: a
+  copy is the wrong remedy for a gate whose slew comes from its input and its branch's wires,
+  and the remedy is still to be found (a stronger tap for the gate, or the tree builder's
+  buffer distance on the upper levels, are the next candidates; neither has been tried).
 
 - The layout flow on main is not release 1.1's and is not signed off. Global placement removes
   the synthesis buffers first (variant F of run gpl-time), which brings `.ci/run` to 762 to
