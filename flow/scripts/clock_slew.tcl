@@ -12,6 +12,9 @@
 #   2. a net with several loads gets a copy of its driver, fed from the same input nets, at the
 #      centroid of the half of its loads farther from the driver, and that half moves to it, so
 #      that no load gains a stage (not the divider's gate, whose output is clk_axi's source);
+#      the copy of a clock gate stands halfway between the gate and that centroid, since its CLK
+#      pin hangs on the gate's feeding net, which often has few loads and no spare reach (in
+#      run signoff-11 the CLK pins of three copies at the centroid read 80 to 98 ps);
 #   3. a net with one load gets a BUFx12 halfway between driver and load, and the net of the
 #      buffer at the clk pin a BUFx24 halfway between it and its loads, for all of them.
 # Each pass works on the slews of the last estimate; the caller estimates again between passes.
@@ -251,7 +254,13 @@ proc repair_clock_slew_pass {target label {steps all}} {
       $iterm disconnect
       $iterm connect $new_net
     }
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    set x [expr {$sum_x / [llength $far]}]
+    set y [expr {$sum_y / [llength $far]}]
+    if {[string match ICG* $master]} {
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     incr cloned
     puts [format "clock slew (%s): %s %.1f ps, %d of %d loads to %s" $label [$net getName] $worst \

@@ -14,6 +14,11 @@
 # OpenSTA crashes when a second mode is read; its RVT candidates come back here and are kept
 # only where the functional setup stays at the margin. Slew: the driver of a pin over its slew
 # limit goes to SLVT while hold stays met.
+#
+# A path found by find_timing_paths points into the timer's arrival tables, which a swap and the
+# next timing update rebuild. So each list of paths is read into instances and pin names before
+# the first swap that it leads to; reading a path after a swap stopped this stage on an OpenSTA
+# assertion in the third setup pass of one run.
 
 # Our extraction read hold 3.8 ps more optimistic than the sign-off's on the one endpoint that
 # both saw failing (eco-4 against slack-2), so hold is fixed to 5 ps.
@@ -58,14 +63,12 @@ for {set pass 1} {$pass <= $vt_max_passes} {incr pass} {
     break
   }
   set count 0
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
-      -endpoint_path_count 1 -slack_max $vt_setup_margin] {
-    foreach inst [vt_path_insts $path_end] {
-      if {[vt_swappable $inst] && [vt_flavour [[$inst getMaster] getName]] eq "L"
-          && [vt_swap $inst SL]} {
-        dict set vt_swaps [$inst getName] SL
-        incr count
-      }
+  foreach inst [vt_paths_insts [find_timing_paths -path_delay max -corner slow \
+      -group_path_count 200 -endpoint_path_count 1 -slack_max $vt_setup_margin]] {
+    if {[vt_swappable $inst] && [vt_flavour [[$inst getMaster] getName]] eq "L"
+        && [vt_swap $inst SL]} {
+      dict set vt_swaps [$inst getName] SL
+      incr count
     }
   }
   puts [format "VT ECO setup pass %d: worst %.2f ps, %d cells to SLVT" $pass $worst $count]
@@ -77,10 +80,13 @@ for {set pass 1} {$pass <= $vt_max_passes} {incr pass} {
 # hold
 set setup_floor [expr {min($vt_setup_margin, [sta::worst_slack -max -corner slow])}]
 set hold_reverted 0
+set failing {}
 foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 200 \
     -endpoint_path_count 1 -slack_max $vt_hold_margin] {
-  set endpoint [get_full_name [[$path_end path] pin]]
-  foreach inst [lreverse [vt_path_insts $path_end]] {
+  lappend failing [lreverse [vt_path_insts $path_end]]
+}
+foreach insts $failing {
+  foreach inst $insts {
     if {[sta::worst_slack -min -corner fast] >= $vt_hold_margin} {
       break
     }

@@ -212,6 +212,24 @@ foreach round {1 2} {
   global_route -resistance_aware -end_incremental -congestion_report_file $report_dir/congestion_repair$round.rpt
 }
 
+# clock-network slew after the repair rounds
+# The second round's pass runs inside its repair session and is not checked on routes: in run
+# signoff-11 it copied four clock gates, each copy's CLK pin then hung on a long feeding net, and
+# the stage ended with 21 pins over 60 ps (88.7 ps). These passes check the routed parasitics
+# again and repair what is over the target, as the first passes do.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  load_route_parasitics 6_1_groute_close$pass
+  lassign [clock_slew_summary $clock_slew_target] over worst
+  puts [format "clock slew (global route, closing pass %d): %d clock-network pins over %.0f ps, worst %.1f ps" \
+    $pass $over $clock_slew_target $worst]
+  if {!$over} break
+  global_route -resistance_aware -start_incremental
+  set changed [repair_clock_slew_pass $clock_slew_target "global route, closing pass $pass"]
+  detailed_placement
+  global_route -resistance_aware -end_incremental
+  if {!$changed} break
+}
+
 # antennas
 # The kit's technology LEF carries no antenna rules, so this only reports; it stays in the
 # stage so that a kit with rules is repaired here.

@@ -49,6 +49,17 @@ proc vt_path_insts {path_end} {
   return $insts
 }
 
+# the instances of several paths, each once, in path order; read before any swap
+proc vt_paths_insts {path_ends} {
+  set insts {}
+  foreach path_end $path_ends {
+    foreach inst [vt_path_insts $path_end] {
+      dict set insts $inst 1
+    }
+  }
+  return [dict keys $insts]
+}
+
 # hold slack of one endpoint, a pin or an output port
 proc endpoint_hold {name corner} {
   set worst 1e30
