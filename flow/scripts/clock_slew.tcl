@@ -6,15 +6,16 @@
 # tree nets whose buffers lie 50 to 140 um apart, clock gates that drive their branch directly,
 # and tap buffers with a long single wire to a clock gate.
 #
-# A net whose slowest load pin reads over the target on the parasitics loaded now is repaired
-# in this order, one step a net and pass:
+# A net whose slowest pin, driver or load, reads over the target on the parasitics loaded now
+# is repaired in this order, one step a net and pass:
 #   1. its driver is upsized: a tree buffer to BUFx24, a clock gate to ICGx8DC (both SLVT);
-#   2. a net with several loads gets a copy of its driver, fed from the same input nets, at the
-#      centroid of the half of its loads farther from the driver, and that half moves to it, so
-#      that no load gains a stage (not the divider's gate, whose output is clk_axi's source);
-#      the copy of a clock gate stands halfway between the gate and that centroid, since its CLK
-#      pin hangs on the gate's feeding net, which often has few loads and no spare reach (in
-#      run signoff-11 the CLK pins of three copies at the centroid read 80 to 98 ps);
+#   2. a net with several loads gets a copy of its driver, fed from the same input nets, and the
+#      half of its loads farther from the driver moves to it, so that no load gains a stage (not
+#      the divider's gate, whose output is clk_axi's source). The copy stands halfway between
+#      the driver and the centroid of that half, since its input hangs on the net that feeds the
+#      driver: at the centroid, as in run signoff-11, the copies moved their slew onto those
+#      nets (the CLK pins of three clock-gate copies read 80 to 98 ps), and the next pass then
+#      copied the driver above;
 #   3. a net with one load gets a BUFx12 halfway between driver and load, and the net of the
 #      buffer at the clk pin a BUFx24 halfway between it and its loads, for all of them.
 # Each pass works on the slews of the last estimate; the caller estimates again between passes.
@@ -60,11 +61,13 @@ proc clock_slew_pin {iterm} {
   return $pin
 }
 
-# Worst slew over the net's load pins, in ps.
+# Worst slew over the net's pins, driver and loads, in ps. The driver's own pin counts: the
+# SRAM gates (ICGx5 at the macro's 25 fF clock pin) read 61.6 to 65.5 ps at their GCLK pins on
+# our extraction of run signoff-11's route, where the macro pins read 47.0 to 50.3 ps.
 proc clock_slew_worst {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
       set worst [expr {max($worst, [get_property [clock_slew_pin $iterm] slew_max])}]
     }
   }
@@ -254,12 +257,8 @@ proc repair_clock_slew_pass {target label {steps all}} {
       $iterm disconnect
       $iterm connect $new_net
     }
-    set x [expr {$sum_x / [llength $far]}]
-    set y [expr {$sum_y / [llength $far]}]
-    if {[string match ICG* $master]} {
-      set x [expr {($x + $driver_x) / 2}]
-      set y [expr {($y + $driver_y) / 2}]
-    }
+    set x [expr {($sum_x / [llength $far] + $driver_x) / 2}]
+    set y [expr {($sum_y / [llength $far] + $driver_y) / 2}]
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     incr cloned

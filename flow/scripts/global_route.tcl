@@ -205,18 +205,18 @@ foreach round {1 2} {
   set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
   if {$round == 1} {
     puts "port registers: [balance_port_registers 20.0 12.0] changes"
-  } else {
-    repair_clock_slew_pass $clock_slew_target "global route, round 2"
   }
   detailed_placement
   global_route -resistance_aware -end_incremental -congestion_report_file $report_dir/congestion_repair$round.rpt
 }
 
 # clock-network slew after the repair rounds
-# The second round's pass runs inside its repair session and is not checked on routes: in run
-# signoff-11 it copied four clock gates, each copy's CLK pin then hung on a long feeding net, and
-# the stage ended with 21 pins over 60 ps (88.7 ps). These passes check the routed parasitics
-# again and repair what is over the target, as the first passes do.
+# The rounds' repair and the port-register balance change the clock nets again (new taps, and
+# copies' loads on the nets above them). These passes check the routed parasitics again and
+# repair what is over the target, as the first passes do. A pass inside the second round's repair
+# session, on placement estimates for its new nets, copied four clock gates in run signoff-11
+# and left 21 pins over 60 ps at the end of the stage (88.7 ps).
+set closing_changes 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   load_route_parasitics 6_1_groute_close$pass
   lassign [clock_slew_summary $clock_slew_target] over worst
@@ -227,7 +227,22 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set changed [repair_clock_slew_pass $clock_slew_target "global route, closing pass $pass"]
   detailed_placement
   global_route -resistance_aware -end_incremental
+  incr closing_changes $changed
   if {!$changed} break
+}
+
+# setup after the closing passes
+# A copied clock gate adds a load to its enable net: in run signoff-12 the three ENA pins of
+# u_former/u_matrix_gate and its two copies read -43 ps of setup (a NAND2x1 at 295 ps of slew),
+# with every other endpoint at +0.45 ps or more. The setup repair runs once more on the routes;
+# the hold buffers stay, and hold is left to the ECO stage.
+if {$closing_changes} {
+  load_route_parasitics 6_1_groute_close_setup
+  report_worst_slack -max
+  global_route -resistance_aware -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  detailed_placement
+  global_route -resistance_aware -end_incremental
 }
 
 # antennas
