@@ -1076,22 +1076,29 @@ The tree step upsizes the drivers of the nets over 60 ps on its estimate (``BUFx
 made on that estimate went on up the tree, since the estimate reads the wire high (154.0 ps
 where sign-off read 118.1) and each copy's input wire lands on the net above; in run cts-8 the
 register mean at SS moved from 363.6 to 416.5 ps and 43 pins stayed over 60 ps, so the tree
-step only upsizes. The global route then repairs each net over 50 ps on routed parasitics, whose
-figures are close to sign-off's (118.4 ps against 118.1 on the same build, run cts-8): by
-upsizing its driver, by a copy of the driver, fed from the same inputs, for the half of its
-loads farther from the driver, or by a repeater halfway to a single load (and to all loads
-of the buffer at the ``clk`` pin), in up to three passes before its repair rounds and once
-more after the second round's hold repair, since the port-register balance adds taps. The
-divider's gate is upsized but never copied, since its output is the source of ``clk_axi``. The
-clock report (``make clock-report``) fails on any clock-network pin over 60 ps at its corner.
-In run signoff-11 the global route's first passes took the pins over 50 ps from 266 (worst
-118.1 ps) to 24 (64.5 ps), and the pass after the second round's hold repair, which copied
-four clock gates, left 21 pins over 60 ps (88.7 ps) at the end of the stage. On our extraction
-of the detailed route the clock report reads 37 of 16,086 clock-network pins over 60 ps at SS
-(worst 98.7 ps, the ``CLK`` pin of a gate copied in that last pass), 21 at TT and 22 at FF:
-the limit is not met yet. The latest ``clk`` register is at 318.4 ps at SS there. Copying a
-clock gate moves its slew to the net that feeds the gate: the same passes run after the
-port-register balance instead did not converge and spread the port registers (run cts-8).
+step only upsizes. A net is judged by its driver pin as well as its loads: the SRAM gates
+(``ICGx5`` at the macro's clock pin) read 61.6 to 65.5 ps at ``GCLK`` where the macro pins read
+under 51 ps (our extraction of run signoff-11's route). The global route then repairs each net
+over 50 ps on routed parasitics, whose figures are close to sign-off's (118.4 ps against 118.1
+on the same build, run cts-8): by upsizing its driver, by a copy of the driver, fed from the
+same inputs, for the half of its loads farther from the driver, or by a repeater halfway to a
+single load (and to all loads of the buffer at the ``clk`` pin). A copy stands halfway between
+the driver and those loads, since its input hangs on the net above: copies at the loads'
+centroid moved their slew up the tree, one net a pass (run signoff-11). The passes run up to
+three times before the repair rounds and up to three times after them, since the rounds'
+repair and the port-register balance change clock nets again; when the closing passes change
+anything, one setup repair follows on the routes, because a copied clock gate loads its
+enable net (signoff-12: -43 ps at three ``ENA`` checks). The divider's gate is upsized but
+never copied, since its output is the source of ``clk_axi``. The clock report (``make
+clock-report``) fails on any clock-network pin over 60 ps at its corner. On the tree of run
+signoff-12, this global route (trial groute-11) took the pins over 50 ps from 268 (worst
+117.1 ps) to 4 before the rounds and to none after the closing passes, and ended with no
+clock-network pin over 60 ps (worst 56.0 ps), setup +7.40 ps and hold +8.81 ps on its
+estimate. On our extraction of its detailed route the clock report reads 7 of 16,072
+clock-network pins over 60 ps at SS (worst 66.6 ps), 6 at TT and 6 at FF, against 37, 21 and 22
+on signoff-11's route: six of the seven are the leaf buffers of one dense ``u_former/clk_matrix``
+net, which read at least 13 ps more there than on the global route, so the limit is not met yet.
+The latest ``clk`` register is at 309.3 ps at SS on that route.
 
 LVT is the main flavour (flops, most logic). SLVT is used on the clock tree, on
 critical paths, on the drivers of the few routed nets over the slew limit, and

@@ -46,3 +46,6 @@ signoff-9,dd0c786,sign-off,9.46,,7.88,0,1 router marker,,"make cts THREADS=14 at
 groute-10,dd0c786,ECO (own extraction),2.1,,5.9,0,0 router violations,,"make signoff at 5f34e83 from an empty build folder through the tree step, then five global routes on that tree (commits 5f34e83, b093fd3, a466a23, d42807c, 8ddda04): the 12 ps late window left u_solver/column[0]_reg at +20.7 ps on the estimates; a buffer of its own took it to +33.3 ps (beside it) and +29.5 ps (beside its leaf buffer); retapping its late leaf buffer gave -29.8..+16.1 ps about the port register mean, setup +8.67/hold +13.87 ps; then route 804,800 um with 0 violations, route-repair with no marker, ECO +2.1/+5.9 ps with 2 slew pins on our extraction (152 SLVT); not signed off (runs/groute-10.rst)"
 cts-8,dd0c786,clock tree,,,,,not routed,,"clock-network slew (the SDC's 60 ps -clock_path limit on every tree pin) on the placed database of a 5e5840a build: the tree step's estimate reads 82 nets over 60 ps (worst 212.3 ps, wire-bound upper nets, gates driving their branch, long tap wires) and high against sign-off (154.0 against 118.1 ps); full repair on that estimate cascaded up the tree (43 pins still over after four passes, register mean 363.6 to 416.5 ps) and was dropped; upsizing only in the tree step, repair on routed parasitics at global route, whose worst (118.4 ps) matched sign-off's 118.1 (runs/cts-8.rst)"
 signoff-11,dd0c786,detailed route (own extraction),-30.9,-487.1,-3.2,0,1 router marker repaired,,"make signoff THREADS=14 SIGNOFF_ARGS=--record at e595cc4, stages up to placement copied from a 5e5840a build: global route passes 266 -> 59 -> 24 clock-network pins over 50 ps (worst 118.1 -> 64.5 ps), 21 over 60 ps at the end of the stage after the second round's pass (88.7 ps), setup -21.03/hold +2.78 ps; route 1 marker, repaired; clock report on our extraction of the route: 37/21/22 clock-network pins over 60 ps at SS/TT/FF (worst 98.7 ps), clk latest 318.4 ps at SS, 7,565 hold buffers; the ECO stopped on a timer assertion in its third setup pass; not through sign-off (runs/signoff-11.rst)"
+eco-8,dd0c786,ECO (own extraction),4.8,0,5.2,0,1 router marker repaired,,"signoff-11's clone (e595cc4) with the ECO stage of 18fb8d8 (paths read into instances before the swaps they lead to): make eco THREADS=8 on signoff-11's routed database ran through where signoff-11 had stopped on a timer assertion, 400 SLVT and 63 RVT swaps, setup -30.9 -> +4.8 ps, hold -3.2 -> +5.2 ps; then make signoff THREADS=2 SIGNOFF_ARGS=--record: SIGNOFF PASS, 28 checks, setup +11.6 ps, hold +4.8 ps; not a release (no commit's flow) and 37 clock-network pins over 60 ps at SS by our clock report, which the command's electrical check does not see (runs/eco-8.rst)"
+signoff-12,dd0c786,global route,-43.07,-128.51,-6.48,0,not routed,30340,"make signoff THREADS=14 SIGNOFF_ARGS=--record at 18fb8d8 (closing clock passes after the repair rounds), stages up to placement from signoff-11: first passes 268 -> 58 -> 22 clock-network pins over 50 ps (worst 117.1 -> 64.5 ps), closing passes 17 -> 16 -> 11 (the rest on drivers' own pins, which the repair did not judge), 14 over 60 ps at the end of the stage (73.6 ps); setup -43.07 ps on three ENA checks of u_former/u_matrix_gate and its copies, port registers -45.4..+20.9 ps; detailed route killed by the out-of-memory killer, then stopped by hand (runs/signoff-12.rst)"
+groute-11,dd0c786,ECO (own extraction),2.3,0,6.0,0,1 router marker left,30322,"global route of db747fd's clock-slew changes (driver pins judged, copies halfway, closing passes and a setup repair after them) on signoff-12's tree, then detailed route, route repair and ECO by hand: global route 268 -> 32 -> 4 pins over 50 ps before the rounds, 0 after the closing passes, 0 over 60 ps at the end (56.0 ps), setup +7.40/hold +8.81 ps, port registers -26.6..+20.7 ps; route 802,251 um, 1 M3 spacing marker not repaired; ECO -30.5 -> +2.3 ps setup, hold +6.0 ps (166 SLVT, 12 RVT); clock report on our extraction: 7/6/6 clock-network pins over 60 ps at SS/TT/FF (worst 66.6/65.2/68.3 ps), clk latest 309.3 ps at SS, 7,481 hold buffers; not through sign-off (runs/groute-11.rst)"

@@ -78,7 +78,7 @@ release 1.1 (commit c15b827); release 1.0's are in `runs/release-1.rst` and sign
 | gate-level simulation, equivalence, LVS, routing, DRC, IR drop, power grid | pass | pass (DRC on the 111 of 551 windows that the command draws) | signoff-7 |
 | sign-off verdict | SIGNOFF PASS | `make signoff`: SIGNOFF FAIL with 27 checks passing, failed only on the stale electrical pending row; `--release` on the same build after removing it: **SIGNOFF PASS**, 29 checks | signoff-7, release-2 |
 | port register skew on `clk`, register clock-pin slew | 45.5 ps, 60 ps | 38.5 ps at SS; 24.1 ps at TT | signoff-7 |
-| clock-network slew, every pin (`set_max_transition -clock_path`) | 60 ps at every corner | not met: 37 of 16,086 pins over at SS (worst 98.7 ps), 21 at TT, 22 at FF, on our extraction of the detailed route (a sign-off build of 5e5840a: 228, 174 and 169 pins, worst 118.1 ps at SS) | signoff-11 (clock report), not through sign-off |
+| clock-network slew, every pin (`set_max_transition -clock_path`) | 60 ps at every corner | not met: 7 of 16,072 pins over at SS (worst 66.6 ps), 6 at TT, 6 at FF, on our extraction of the detailed route (signoff-11: 37, 21 and 22, worst 98.7 ps; a sign-off build of 5e5840a: 228, 174 and 169 pins, worst 118.1 ps at SS) | groute-11 (clock report), not through sign-off |
 | data slew | 0.32 ns | 0 pins over; worst 0.295 ns at SS (signoff-6: 31 pins, 0.399 ns) | signoff-7 |
 | power at TT on the workload | | 42.32 mW | signoff-7 |
 | insertion delay, clk / through the divider | 350 / 420 ps | 308.8 / 289.7 ps at SS, 251.4 / 228.3 at TT, 222.2 / 195.8 at FF (latest register) | signoff-7, clock report |
@@ -115,7 +115,8 @@ route of run signoff-9: synthesis 2.3 minutes, global placement 8.0, placement 3
 minutes of checks after it, with the functional checks (mutants 731 s) done before placement.
 In a fresh clone of commit 0bc180c, with nothing else running, it took 788 s: synthesis 1.8
 minutes, global placement 5.5, placement 3.3 and 2.2 minutes of checks after it. CI at the
-landing of commit 87a3ba2 passed in 762 s, and at the landing of commit 5e5840a in 633 s.
+landing of commit 87a3ba2 passed in 762 s, at the landing of commit 5e5840a in 633 s, and at
+the landing of commit 04ed077 in 777 s.
 
 | command | what it does |
 |---|---|
@@ -210,29 +211,27 @@ has moved on since (second item). What stays open:
   0.1181 ns, `clkbuf_4_1_0_u_former/clk_ring/A` 0.1144 ns), `arjuno_spe:electrical:slew/func/TT`
   174 pins (0.1157 ns), `arjuno_spe:electrical:slew/func/FF` 169 pins (0.1198 ns at
   `clkbuf_leaf_35_u_interp/lower_clock/A`), `arjuno_spe:electrical:slew/shift/SS` 228 pins
-  (0.1181 ns), and two more electrical items. The flow now repairs the clock network (commit
-  e595cc4, `flow/scripts/clock_slew.tcl`, run cts-8), and the clock report fails on any
-  clock-network pin over 60 ps. In run signoff-11 (`runs/signoff-11.rst`), the clock report on
-  its detailed route and our extraction (the ECO stage's SPEF) reads 37 clock-network pins over
-  60 ps at SS (worst 98.7 ps), 21 at TT (95.9 ps) and 22 at FF (97.3 ps), of 16,086. The run
-  has not reached the sign-off command (its ECO stage stopped on an assertion in the timer, see
-  signoff-11), so the named items stand as the build of 5e5840a left them and stay missed: by
-  our figures the clock network still misses the limit at every corner, in both modes, since
-  shift times the same tree against the same limit. The slowest pins are the `CLK` inputs of
-  three clock gates that the second global-route round copied (`u_former/u_matrix_gate`,
-  98.7 ps at SS, `u_array/u_product_gate`, `u_stats/u_sum_gate`), the originals of those gates
-  (74 to 79 ps), and three buffers copied in the first pass (`clkbuf_slew_10` to `_12`, 76 to
-  82 ps). That round's clock pass runs after the round's hold repair and the port-register
-  balance's new taps, and each copy of a gate loads the net that feeds the gate, with no later
-  pass to see the result (21 pins over 60 ps at the end of the global route, worst 88.7 ps,
-  against 24 pins over 50 ps and a worst of 64.5 ps after the passes before the rounds).
-  Passes after the port-register balance instead, each in a session of its own and waiting
-  while the feeding net is over too (third trial of run cts-8, not in the flow), did not
-  converge (worst 84.0, 77.7, 83.4 ps; 21 pins over 60 ps at the end of the stage, worst
-  77.1 ps) and spread the port registers to -48.1..+32.9 ps: a
-  copy is the wrong remedy for a gate whose slew comes from its input and its branch's wires,
-  and the remedy is still to be found (a stronger tap for the gate, or the tree builder's
-  buffer distance on the upper levels, are the next candidates; neither has been tried).
+  (0.1181 ns), and two more electrical items. These stay listed as missed: no build of main's
+  flow has been through the sign-off command since, and the command does not show these pins
+  in any case. The flow repairs the clock network in the tree step (upsizing) and at global
+  route (upsizing, copies of a driver halfway to its far loads, repeaters; passes before and
+  after the repair rounds; `flow/scripts/clock_slew.tcl`), judging each net by its driver pin
+  and its loads, and the clock report fails on any clock-network pin over 60 ps at its corner.
+  Figures, all from our own clock report: run signoff-11 (commit e595cc4), on our extraction of
+  its detailed route, 37 of 16,086 clock-network pins over 60 ps at SS (worst 98.7 ps), 21 at TT
+  and 22 at FF; run signoff-12 (18fb8d8) ended its global route with 14 pins over 60 ps (worst
+  73.6 ps, estimate) and setup -43.07 ps at three clock-gate enables; trial groute-11 (main's
+  flow, commit db747fd, on signoff-12's tree) ended its global route with none over 60 ps
+  (worst 56.0 ps), setup +7.40 ps and hold +8.81 ps, and on our extraction of its detailed
+  route 7 pins over 60 ps at SS (worst 66.6 ps), 6 at TT (65.2 ps) and 6 at FF (68.3 ps): six of
+  the seven at SS are the inputs of six leaf buffers on one dense `u_former/clk_matrix` net
+  (`clkbuf_leaf_56` to `_61_u_former/clk_matrix/A`), which read at least 13 ps more there than on
+  the global route. By our figures the limit is still missed at every corner, in both modes
+  (shift times the same tree against the same limit). That route also kept one M3 spacing marker
+  that the route-repair stage could not move
+  (`runs/signoff-12.rst`, `runs/groute-11.rst`). db747fd's tree step, which also judges driver
+  pins now, has not run; a whole `make signoff` of main from an empty build folder is the next
+  step.
 
 - The layout flow on main is not release 1.1's and is not signed off. Global placement removes
   the synthesis buffers first (variant F of run gpl-time), which brings `.ci/run` to 762 to
@@ -257,15 +256,16 @@ has moved on since (second item). What stays open:
   extraction with two pins over the slew limit there (345 ps against 320 at
   `u_interp/fill_lower[66]_reg/D`, whose input sign-off read at 292 ps in signoff-9). None of
   this has been through the sign-off command yet. The whole run of commit e595cc4 (run
-  signoff-11, with the clock-network slew repair) stopped in the ECO stage: in its third setup
-  pass the timer stopped on an assertion (`std::vector<sta::TableBlock<sta::Edge>*>::operator[]`,
-  signal 6), at the same point in two attempts on the same database, after 386 and 13 cells had
-  gone to SLVT; the cause is not found. Its global route ended at -21.03 ps setup (two
-  clock-gating checks at the `ENA` pins of `u_former/u_matrix_gate` and of its copy made after
-  the round's setup repair, and one register at -0.54 ps) and +2.78 ps hold, and the ECO stage
-  read -30.9 ps setup and -3.2 ps hold on our extraction before its swaps. The next step is one
-  `make signoff` from an empty build folder once the ECO stage runs through, and a release from
-  it if it passes.
+  signoff-11, with the clock-network slew repair) stopped in the ECO stage on an assertion in
+  the timer: the stage read paths from a list of timing paths after swapping cells on earlier
+  ones, and a swap rebuilds the tables those paths point into. Commit 18fb8d8 reads each list
+  into instances before its first swap; on signoff-11's routed database the ECO stage then ran
+  through (run eco-8, `runs/eco-8.rst`: 400 cells to SLVT and 63 to RVT, setup +4.8 ps and hold
+  +5.2 ps on our extraction, from -30.9 and -3.2 ps), and that build went on to SIGNOFF PASS (28 checks; setup +11.6 ps, hold +4.8 ps). It is
+  not a release: its flow is no commit's (e595cc4 up to the route, 18fb8d8's ECO), and the
+  sign-off command's electrical check does not see the clock-network pins that miss 60 ps there
+  (37 at SS by our clock report, item above). The next step is one
+  `make signoff` from an empty build folder, and a release from it if it passes.
 - Detailed routing does not repeat at a fixed thread count: release-1 and route-2 ran the same
   global route at 14 threads and differ by 30 um of wire, 22 ps of setup before the ECO and 32
   slew pins. Figures from a stage-by-stage build therefore need a run from an empty build folder
